@@ -1,0 +1,340 @@
+Urson-SSM specification
+=======================
+
+Urson-SSM is the axial-stereo segment matcher of the drift-chamber Level-1 3D
+trigger. It keeps a hitmap of the current and the previous event frame for each
+of the four stereo superlayers, takes 2D tracks on two lanes, and for every
+track finds the nearest stereo hit in each superlayer and turns its residual
+into z. It is one flat block in IHP SG13G2 with ten SRAM macros, clocked at
+133.3 MHz, with full scan and clock gating.
+
+The ports, the word formats and the outcome of every collision are listed in
+the interface notes (Urson-SSM interface). This document gives the function,
+the timing at the ports, and the derivation of the main sizes.
+
+Normal operation
+----------------
+
+Each clock the west edge delivers up to four hits per superlayer on
+``seg_sl0`` to ``seg_sl3``. An event frame lasts 16 clocks and begins in the
+clock in which ``seg_frame`` is high, which also carries the frame's tag on
+``seg_tag``. Hits are ORed into the write buffer of their superlayer. At the
+next marker the buffers swap, so that the frame just finished becomes the read
+buffer.
+
+A 2D track of frame f enters on either lane in any clock of frame f+1. It is
+matched against the read buffer, which then holds frame f. The result leaves on
+the same lane exactly 12 clocks after the track was sampled. Two tracks a clock
+are accepted, with no stall, so the 16 tracks of a full frame clear in 8 clocks
+on the two lanes.
+
+Superlayers
+~~~~~~~~~~~
+
+=====  =========  ================
+Index  Positions  Geometry words
+=====  =========  ================
+0      160        0 to 159
+1      192        0 to 191
+2      224        0 to 223
+3      256        0 to 255
+=====  =========  ================
+
+``N_s`` below is the number of positions of superlayer s.
+
+Matching
+--------
+
+All arithmetic is on two's complement integers. ``>>`` is an arithmetic shift
+to the right (rounding towards minus infinity).
+
+Phi prediction
+~~~~~~~~~~~~~~
+
+The track's curvature code (8 bits) addresses the lane's curvature table. The
+word holds four 14-bit phi shifts, ``shift_s`` for superlayer s. Phi is 14 bits,
+16384 steps a turn.
+
+* ``phi_s = (phi0 + shift_s) mod 16384``
+* ``u_s = (phi_s * N_s) >> 8``, the predicted position in 1/64 of a position
+  (0 to 64 N_s - 1)
+* ``index_s = u_s >> 6`` and ``frac_s = u_s mod 64``
+
+The centre of position p lies at 64 p + 32 in the same units.
+
+Window and selection
+~~~~~~~~~~~~~~~~~~~~
+
+The window holds ``WINDOW`` positions (16, see the size section). Slot k, for k
+from 0 to WINDOW - 1, is position
+
+* ``p_k = (index_s + k - WINDOW/2) mod N_s``
+
+so the window runs from index - WINDOW/2 to index + WINDOW/2 - 1 and wraps
+around the chamber. The residual of slot k, hit centre less prediction, is
+
+* ``r_k = 64 (k - WINDOW/2) + 32 - frac_s``
+
+Among the slots whose hitmap bit is set, the selector takes the one with the
+smallest ``|r_k|``. On a tie the smaller k wins. A superlayer with no set bit in
+its window has found = 0 and z = 0, and its geometry bank is not read.
+
+z conversion
+~~~~~~~~~~~~
+
+The selected position ``p`` addresses geometry bank s of the lane. The word
+holds a signed 13-bit phi offset (1/64 position) and a signed 13-bit z scale.
+
+* ``rc = r - offset``
+* ``product = rc * scale``
+* ``z = clamp((product + 512) >> 10, -512, 511)``
+
+found = 1 and z go into the result.
+
+Errors in a result
+~~~~~~~~~~~~~~~~~~
+
+* A double error in the curvature word sets the table-error flag. No
+  superlayer is found and no geometry bank is read.
+* A double error in a geometry word sets the table-error flag and clears that
+  superlayer's found flag and z. Other superlayers are unaffected.
+* A frame error (next section) sets the frame-error flag and clears every found
+  flag and z. No geometry bank is read. The curvature table is still read, so
+  the table-error flag and its counts can also be set.
+* A single error anywhere is corrected and leaves the result unchanged.
+
+Every error is counted in the status counters (interface notes).
+
+Frames and hitmaps
+------------------
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+The frame logic is either in step or out of step. It is out of step after
+reset. Clocks are the sampling edges at the ports.
+
+* A marker (``seg_frame`` high) while out of step starts a frame and puts the
+  logic in step.
+* A marker exactly 16 clocks after the previous marker completes the previous
+  frame and starts the next.
+* A marker 1 to 15 clocks after the previous marker starts a new frame, cuts
+  the previous frame short, and counts one protocol error. A frame cut short is
+  never valid.
+* No marker exactly 16 clocks after the previous marker (while in step) counts
+  one protocol error and puts the logic out of step. The frame that had just
+  run its 16 clocks is not valid, and the read buffer is invalid as well.
+
+A frame is valid when it started with a marker and was completed by the next
+marker exactly 16 clocks later. Each frame keeps the ``seg_tag`` of its marker
+clock.
+
+Hits
+~~~~
+
+A hit slot is 9 bits: bit 8 is the valid bit and bits 7:0 the position. Slot j
+of ``seg_slS`` is bits 9j+8 to 9j. In a clock in which the logic is in step
+(the marker clock of a new frame included), every valid hit with a position
+below ``N_s`` sets that position's bit in the frame of that clock. The write
+buffer of a frame is cleared in the frame's first clock, before that clock's
+hits are ORed in, so a frame with no hits reads as empty. Hits that arrive
+while the logic is out of step are ignored.
+
+A valid hit with a position at or above ``N_s`` is dropped and counted as a
+dropped hit, in every clock outside reset, in step or not.
+
+Read frame of a track
+~~~~~~~~~~~~~~~~~~~~~
+
+A track sampled in clock T, where T lies in frame g (in step, marker at t_g,
+t_g <= T <= t_g + 15), is matched against the frame that immediately preceded
+g. The track gets the frame-error flag when any of these holds:
+
+* the logic is out of step at T (after reset before the first marker, or after
+  a lost marker before the next one),
+* the preceding frame is not valid (there is none, or it was cut short),
+* the track's tag differs from the preceding frame's tag.
+
+Note that a track in the marker clock of frame g+1 sees every hit of frame g,
+including those of g's last clock, and a track in the last clock of frame g+1
+still sees frame g.
+
+Tables
+------
+
+Each lane has its own copy of the tables. Tracks on lane L read only lane L's
+copy.
+
+* Curvature table: 256 words of 64 bits, addressed by the curvature code taken
+  as an unsigned number. Data bits 13:0 hold ``shift_0``, 27:14 ``shift_1``,
+  41:28 ``shift_2``, 55:42 ``shift_3``, and bit 56 is a spare that is stored
+  and has no other function. SEC-DED (64,57).
+* Geometry bank s: 256 words of 32 bits, of which words 0 to N_s - 1 are used.
+  Data bits 12:0 hold the phi offset and 25:13 the z scale. SEC-DED (32,26).
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The code follows the Hamming scheme of "Key recovery module for TEA algorithm"
+(section 3.2 of the reference on protecting stored keys against single event
+upsets), with an overall parity bit added for double-error detection. For a
+codeword ``c`` of n bits (64 or 32):
+
+* ``c[0]`` is the overall parity bit.
+* Bits 1 to n-1 are Hamming positions. The check bits sit at the positions
+  that are powers of two (1, 2, 4, 8, 16, and 32 for n = 64). The data bits
+  fill the other positions in increasing order, so data bit 0 is ``c[3]``, data
+  bit 1 is ``c[5]``, data bit 2 is ``c[6]`` and so on.
+* The check bit at position 2^j is the XOR of every other position i from 1 to
+  n-1 whose bit j is set.
+* ``c[0]`` is the XOR of ``c[1]`` to ``c[n-1]``, so the XOR of all n bits is 0.
+
+Decoding forms the syndrome S, the XOR of the positions i (1 to n-1) of every
+set bit, and the parity P, the XOR of all n bits.
+
+=======  =======  ===========================================
+S        P        Outcome
+=======  =======  ===========================================
+0        0        no error
+any      1        single error at bit S (S = 0 is ``c[0]``), corrected
+not 0    0        double error, not correctable
+=======  =======  ===========================================
+
+The decoder's single-error flag is P = 1 and its double-error flag is
+S /= 0 with P = 0.
+
+Configuration
+-------------
+
+Configuration words come on lane 0 with the kind bit set. A packet is a series
+of data words followed by one command word, which names the operation and
+commits it. The formats, the operations and the rules for malformed packets
+are in the interface notes.
+
+A command takes effect in the pipeline slot of its own clock. The curvature
+table is accessed in the clock that a track sampled with the command would
+read it, and a geometry bank likewise. So, for every table word:
+
+* a track sampled before the command reads the old contents, and a track
+  sampled after it reads the new,
+* a read returns every write whose command was sampled earlier,
+* a reply leaves on the named lane's result port 12 clocks after the command
+  was sampled, as a result would.
+
+Error correction, write-back and scrubbing
+------------------------------------------
+
+When a track or the scrubber reads a word with a single error, the corrected
+word is written back to that macro in a later clock in which the macro's port
+is free. Each macro has a write-back queue of two entries.
+
+* A request for a word that is already queued, or was written back in the last
+  four clocks, is neither queued nor counted again. One upset read by a burst
+  of tracks is therefore counted once.
+* A configuration write (write or raw write) to a word cancels a queued
+  write-back of that word in that lane, and also cancels the write-back of any
+  read of that word still in flight. A write-back never overwrites data that a
+  configuration write has stored.
+* A request that finds the queue full is dropped and counted. The scrubber
+  finds the word again on its next pass.
+* Configuration reads report the decoder's flags in the reply and never cause
+  a write-back or a count.
+
+The scrubber reads each macro in every clock in which the macro's port is not
+taken by a track read, a configuration access or a write-back, and walks the
+addresses in increasing order with wrap-around. The curvature tables are
+walked over all 256 words and geometry bank s over words 0 to N_s - 1. With
+the track bus idle and no write-back pending, a full pass takes 256 clocks for
+a curvature table and N_s clocks for geometry bank s.
+
+Every uncorrectable word that a track or the scrubber reads is counted, so a
+word that stays uncorrectable is counted again on every pass (about 2,000
+counts a second in the curvature table with the bus idle). Software judges
+the counter's rise between two reads. Counting each bad word only once would
+need a flag for each of the 2,176 scrubbed words.
+
+Note that SRAM contents are undefined at power-up. The scrubber reports every
+word that is not yet loaded, so the counters are cleared after the tables have
+been written.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered once, and
+the registered reset clears the control state: pipeline and result valid bits,
+the frame sequence and buffer valid bits, the packet state, the write-back
+queues, the scrub pointers and the status counters. Table contents and hitmap
+bits survive a reset.
+
+If ``rst_n`` is sampled low at clocks a to b, the registered reset acts at
+clocks a+1 to b+1. Then:
+
+* every input sampled at clocks a to b+1 is ignored (tracks, configuration
+  words, hits and markers),
+* no result or reply leaves at clocks a+1 to b+1, and a track sampled before a
+  whose result would leave at or after a+1 is lost,
+* the first input accepted is the one sampled at clock b+2, and the frame logic
+  is then out of step.
+
+The minimum reset is one clock (b = a). It clears everything above in one
+edge, because every gated clock group is enabled while the registered reset is
+high.
+
+Timing at the ports
+-------------------
+
+A track is sampled at clock T when ``trkL_valid`` is high at that rising edge.
+Its result is loaded into the output register at edge T + 12 and is on the
+port during the following cycle. The latency is therefore 12 clocks, fixed,
+whatever the traffic. Results never reorder, and each lane's results keep the
+order of its tracks.
+
+Pipeline
+--------
+
+Edge Ek loads the registers of stage Pk, counted from the edge E0 that samples
+the track.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+P0     input register
+P1     curvature table address from the track, the configuration
+       engine, a write-back or the scrubber; the macro samples it at E1
+P2     curvature read, data out captured with no logic in front
+P3     SEC-DED decode of the 64-bit curvature word
+P4     phi per superlayer, then position index and fraction
+P5     window extraction from the read hitmap, frame check
+P6     selection of the nearest hit, its position and residual
+P7     geometry bank address; the macro samples it at E7
+P8     geometry read, data out captured with no logic in front
+P9     SEC-DED decode of the 32-bit geometry word, residual less offset
+P10    z multiply, partial products and reduction
+P11    z multiply final add and saturation
+P12    result or reply select, output register
+=====  ==============================================================
+
+The hit path is delayed before the loader so that frame f's buffer is complete
+when a track from the first clock of frame f+1 reaches P5, and still unchanged
+when a track from the last clock of frame f+1 does.
+
+Clocking, scan and modes
+------------------------
+
+* One clock ``clk``, 7.5 ns in function mode (func) and 40 ns in scan shift
+  (shift). Nothing is asynchronous.
+* Clock gates are one wrapper around ``sg13g2_slgcp_1`` with its test enable on
+  ``scan_en``. Gated groups are the read half of each hitmap, each lane's
+  pipeline stages (enabled by the stage's valid bit), the configuration engine
+  and the status counters. The registered reset is ORed into the enable of
+  every gated group that holds reset state.
+* Full scan, eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted
+  with ``scan_en`` high. The RTL has the scan ports, with the outputs tied low.
+  The chains are stitched after placement.
+
+Size
+----
+
+``WINDOW`` is set at the first synthesis, between 12 and 24, to bring the
+logic cell count nearest 31,000. The choice and the count are recorded in the
+run records.
