@@ -7,7 +7,15 @@ package ssm_pkg;
   localparam int LANES = 2;
   localparam int HITS_PER_STREAM = 4;
 
-  localparam int SL_SIZE [SUPERLAYERS] = '{160, 192, 224, 256};
+  // A function rather than an array parameter, which Icarus does not take
+  function automatic int sl_size(int superlayer);
+    case (superlayer)
+      0: return 160;
+      1: return 192;
+      2: return 224;
+      default: return 256;
+    endcase
+  endfunction
 
   // DATAPATH WIDTHS
   localparam int PHI_BITS = 14;
