@@ -1,0 +1,86 @@
+# Implementation flow of the ssm block: make place runs synthesis through detailed placement.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export THREADS PDK_ROOT FLOW_HOME
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+
+# RTL: design.json's file list once it exists, else the package first and then rtl/.
+ifneq ($(wildcard design.json),)
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL ?= rtl/ssm_pkg.sv $(filter-out rtl/ssm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+INCLUDES ?=
+endif
+export SSM_RTL = $(RTL)
+export SSM_INCLUDES = $(INCLUDES)
+
+COMMON := flow/common.tcl flow/settings.tcl
+SDC := constraints/ssm.sdc constraints/ssm_func.sdc constraints/ssm_shift.sdc
+
+SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl $(RTL)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(COMMON) $(SDC) $(FLOW)/synth.v
+PDN_INPUTS := flow/pdn.tcl $(COMMON) $(FLOW)/2_floorplan.odb
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(FLOW)/3_pdn.odb
+
+OPENROAD := openroad -no_init -exit
+
+# A stage runs again only when the content of its inputs changes: the sha256 of
+# its input files is kept beside its output and compared.
+#   $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(FLOW)/reports $(LOGS)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$(cat $(FLOW)/$(1).sha256 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(3)"; \
+	else \
+	  rm -f $(FLOW)/$(1).sha256; \
+	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if $(4) > $(LOGS)/$(1).log 2>&1; then \
+	    echo "$$sum" > $(FLOW)/$(1).sha256; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault clean-flow
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(PDN_INPUTS),$(FLOW)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(PLACE_INPUTS),$(FLOW)/4_place.odb,$(OPENROAD) flow/place.tcl)
+
+# FLOORPLAN CHECKS
+check-floorplan: place
+	FLOORPLAN_DB=$(FLOW)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a database with a port moved to the wrong edge.
+check-floorplan-fault: place
+	@mkdir -p $(FLOW)/fault
+	$(OPENROAD) tests/floorplan_bad_input.tcl > $(FLOW)/fault/bad_input.log 2>&1
+	@if FLOORPLAN_DB=$(FLOW)/fault/bad_pin.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/fault/check.log 2>&1; then \
+	  cat $(FLOW)/fault/check.log; echo "check-floorplan-fault: the check passed a broken database"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL)' $(FLOW)/fault/check.log
+	@grep -q '^FAIL pins' $(FLOW)/fault/check.log
+	@echo "check-floorplan-fault: the check failed the broken database, as it should"
+
+clean-flow:
+	rm -rf $(FLOW)

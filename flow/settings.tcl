@@ -1,0 +1,68 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_lefs [lmap master $macro_masters {string cat $kit/sg13g2_sram/lef/$master.lef}]
+set corner_libs [dict create \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib}]] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib}]]]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# DIRECTORIES
+set results build/flow
+set reports build/flow/reports
+
+# CONSTRAINTS
+set flow_sdc constraints/ssm_func.sdc
+set shift_sdc constraints/ssm_shift.sdc
+
+# FLOORPLAN TARGETS
+set utilization 0.56                ;# (cells after scan + macros) / core
+set aspect_ratio 1.5                ;# core width / height
+set core_margin_x 10.08             ;# die edge to core edge, 21 sites
+set core_margin_y 11.34             ;# die edge to core edge, 3 rows
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# MACRO ROWS
+set macro_gap 20.16                 ;# between macros of one row
+set macro_halo_pin 20.0             ;# keep-out on the pin edge, towards the channel
+set macro_halo_side 10.0            ;# keep-out on the other three edges
+set lane_channel 151.2              ;# edge row to inner row, pin edge to pin edge
+set allowed_orientations {R0 MX MY R180}
+
+# LAYERS
+set signal_layers {Metal2 Metal5}
+set pin_layer_vertical Metal2       ;# north and south edges
+set pin_layer_horizontal Metal3     ;# east and west edges
+set forbidden_layers {TopMetal2}
+
+# PIN PLAN
+# Port patterns by edge. The band is the part of the edge that the floorplan script fills.
+set pin_edges {
+  west  {seg_sl0* seg_sl1* seg_sl2* seg_sl3* seg_frame seg_tag* clk}
+  south {trk0_valid trk0_data* trk1_valid trk1_data* rst_n}
+  east  {res0_valid res0_data* res1_valid res1_data*}
+  north {scan_en scan_in* scan_out*}
+}
+
+# SCAN
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# PLACEMENT
+set place_density 0.60
+set flow_dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
