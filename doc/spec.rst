@@ -65,7 +65,8 @@ The centre of position p lies at 64 p + 32 in the same units.
 Window and selection
 ~~~~~~~~~~~~~~~~~~~~
 
-The window holds ``WINDOW`` positions (16, see the size section). Slot k, for k
+The window holds ``WINDOW`` positions, 12 in this design (see the size
+section). Slot k, for k
 from 0 to WINDOW - 1, is position
 
 * ``p_k = (index_s + k - WINDOW/2) mod N_s``
@@ -335,6 +336,30 @@ Clocking, scan and modes
 Size
 ----
 
-``WINDOW`` is set at the first synthesis, between 12 and 24, to bring the
-logic cell count nearest 31,000. The choice and the count are recorded in the
-run records.
+``WINDOW`` is set between 12 and 24 to bring the logic cell count (buffers
+and ties aside) nearest the planned 31,000. The first synthesis of the full
+RTL gave these counts:
+
+======  ===========  =========
+WINDOW  Logic cells  Registers
+======  ===========  =========
+12      41,137       7,046
+16      41,724       7,078
+24      43,255       7,142
+======  ===========  =========
+
+``WINDOW`` is therefore 12. The block is about a third above the planned size
+at every window width, so the planned size is corrected to about 41,000 logic
+cells rather than met by cutting function. The excess over the plan is mostly
+in parts that the first estimate left out or underrated:
+
+* the segment input register and hit delay (about 590 flops),
+* the ten write-back queues with their duplicate histories (about 1,600 flops
+  and 5,500 cells),
+* the reply line of the configuration engine, which holds up to 12 replies
+  because a read can follow every clock (about 500 flops),
+* the eight z multipliers (about 8,500 cells).
+
+Cell area after scan replacement is about 825,000 um2 against the planned
+580,000 um2, and the macros take 582,280 um2. At 56% utilization the core is
+1,944 x 1,293 um (ratio 1.50) and the die 1,964 x 1,315 um.

@@ -2,7 +2,7 @@
 package ssm_pkg;
 
   // SIZES
-  localparam int WINDOW = 16;                 // window positions, 12 to 24, even
+  localparam int WINDOW = 12;                 // window positions, 12 to 24, even
   localparam int SUPERLAYERS = 4;
   localparam int LANES = 2;
   localparam int HITS_PER_STREAM = 4;
