@@ -117,9 +117,11 @@ module ssm_lane
     .dropped_event       (dropped_event[0])
   );
 
+  // Macros are idle while scan_en is high, so that shifting never writes a
+  // table word.
   ssm_sram_256x64 u_crv_table (
     .clk        (clk),
-    .enable     (1'b1),
+    .enable     (~scan_en),
     .write      (crv_macro_write),
     .address    (crv_macro_address),
     .write_data (crv_macro_write_data),
@@ -420,7 +422,7 @@ module ssm_lane
 
   ssm_sram_256x32 u_geo_sl0 (
     .clk        (clk),
-    .enable     (1'b1),
+    .enable     (~scan_en),
     .write      (geo_macro_write[0]),
     .address    (geo_macro_address[0]),
     .write_data (geo_macro_write_data[0]),
@@ -429,7 +431,7 @@ module ssm_lane
 
   ssm_sram_256x32 u_geo_sl1 (
     .clk        (clk),
-    .enable     (1'b1),
+    .enable     (~scan_en),
     .write      (geo_macro_write[1]),
     .address    (geo_macro_address[1]),
     .write_data (geo_macro_write_data[1]),
@@ -438,7 +440,7 @@ module ssm_lane
 
   ssm_sram_256x32 u_geo_sl2 (
     .clk        (clk),
-    .enable     (1'b1),
+    .enable     (~scan_en),
     .write      (geo_macro_write[2]),
     .address    (geo_macro_address[2]),
     .write_data (geo_macro_write_data[2]),
@@ -447,7 +449,7 @@ module ssm_lane
 
   ssm_sram_256x32 u_geo_sl3 (
     .clk        (clk),
-    .enable     (1'b1),
+    .enable     (~scan_en),
     .write      (geo_macro_write[3]),
     .address    (geo_macro_address[3]),
     .write_data (geo_macro_write_data[3]),
