@@ -1,0 +1,61 @@
+Run records
+===========
+
+Every run below is of the full-size RTL. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 225 ps setup uncertainty, scan flops in,
+ideal clocks before the tree. Hold at placement is with ideal clocks and is
+not yet meaningful. Areas are standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - ddb9996 (WINDOW 16)
+     - detailed placement
+     - +0.786
+     - 0
+     - -0.111 (ideal)
+     - not routed
+     - not run
+     - 880,445 (placed, earlier RTL snapshot)
+     - ``r1_first_placement.rst``
+   * - R2
+     - f7b47c1 (WINDOW 12, 12 and 24 in scratch copies)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 816,338 (synthesis, scan areas)
+     - ``r2_window_sizing.rst``
+   * - R3
+     - f7b47c1
+     - detailed placement
+     - +1.216
+     - 0
+     - -0.108 (ideal)
+     - not routed
+     - not run
+     - 868,392
+     - ``r3_window12_placement.rst``
+   * - R4
+     - f7b47c1
+     - early sign-off on R3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r4_revb_uncertainty.rst``
