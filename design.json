@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=config", "+test=errors", "+test=frames", "+test=reset",
-                 "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+                 "+test=matching", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ssm_model.sv",
