@@ -780,6 +780,22 @@ module ssm_tb;
     require_counter(UNCORRECTABLE, 1, COUNTER_MAX, "scrubber counts the double error");
     write_curvature(201, curvature_data());
     idle(SCRUB_MARGIN);
+
+    // every scrubber reaches its last word
+    for (int m = 0; m < MACROS; m++) begin
+      int last = ssm_model::scrubbed_words(m) - 1;
+      require(model.may_plant_single(m, last), "last words free");
+      if (m % 5 == 0) raw_curvature(m / 5, last, flipped(m, model.stored(m, last), 1));
+      else raw_geometry(m / 5, m % 5 - 1, last, flipped(m, model.stored(m, last), 1));
+    end
+    idle(SCRUB_IDLE + 10);
+    for (int m = 0; m < MACROS; m++) begin
+      int last = ssm_model::scrubbed_words(m) - 1;
+      read_word(m / 5, m % 5, last, 0);
+      require(model.clean(m, last), "last word scrubbed");
+    end
+    require_counter(CORRECTED, 14, 14, "every scrubber counts its upset");
+    idle(SCRUB_MARGIN);
     status_clear(7);
     idle(STATUS_DELAY);
     status_all(0);
