@@ -29,6 +29,9 @@ SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl $(RTL)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(COMMON) $(SDC) $(FLOW)/synth.v
 PDN_INPUTS := flow/pdn.tcl $(COMMON) $(FLOW)/2_floorplan.odb
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(FLOW)/3_pdn.odb
+CTS_INPUTS := flow/cts.tcl $(COMMON) $(SDC) $(FLOW)/4_place.odb
+ROUTE_INPUTS := flow/route.tcl $(COMMON) $(SDC) $(FLOW)/5_cts.odb
+GDS_INPUTS := flow/gds.py $(FLOW)/final.def
 
 OPENROAD := openroad -no_init -exit
 
@@ -53,7 +56,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan pdn place cts route gds check-floorplan check-floorplan-fault clean-flow
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,yosys -c flow/synth.tcl)
@@ -66,6 +69,16 @@ pdn: floorplan
 
 place: pdn
 	$(call stage,place,$(PLACE_INPUTS),$(FLOW)/4_place.odb,$(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(FLOW)/5_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+# The route stage stops ahead of detailed routing when global routing overflows.
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(FLOW)/6_route.odb,$(OPENROAD) flow/route.tcl)
+
+gds: route
+	$(call stage,gds,$(GDS_INPUTS),$(FLOW)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$(FLOW)/final.gds)
 
 # FLOORPLAN CHECKS
 check-floorplan: place
@@ -84,3 +97,4 @@ check-floorplan-fault: place
 
 clean-flow:
 	rm -rf $(FLOW)
+include mk/checks.mk

@@ -66,3 +66,27 @@ set flow_dont_use {
   sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on the clock too, so leaf clusters stop at 8.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60         ;# um
+set cts_buffer_distance 100         ;# um, between buffers on the trunk
+set sram_clock_pin A_CLK
+set sram_clock_buffer sg13g2_buf_8
+# The SRAM clock runs ahead of the registers' mean by enough that a register wired straight
+# to an SRAM input (0.12 ns clock to output) meets its 0.41 ns hold with 60 ps of uncertainty.
+set sram_clock_advance 0.35         ;# ns, fast corner
+set sram_tap_reach 400              ;# um, farthest tree buffer an SRAM branch may start from
+# The SDC's 40 ps of hold uncertainty is taken up to 60 ps for the SRAM inputs, and
+# 30 ps more covers the step from placement estimates to extraction.
+set hold_margin 0.05                ;# ns
+
+# ROUTING
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_iterations 5
+set antenna_ratio_margin 30

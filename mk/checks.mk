@@ -1,0 +1,46 @@
+# Function checks, the early sign-off run and the continuous integration set.
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+.PHONY: bench function early xcheck xcheck-fault picture revb-probe ci
+
+# FUNCTION
+bench:
+	signoff run signoff/ssm.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run signoff/ssm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+xcheck:
+	sh scripts/xcheck.sh
+
+# The four-state check must fail when reset is left out.
+xcheck-fault:
+	sh scripts/xcheck.sh fault
+
+# CONSTRAINTS ON THE PLACED DATABASE
+early: place
+	signoff run signoff/ssm.toml --early $(FLOW)/4_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+# Revision B's clock entry must bind 60 ps of hold uncertainty over the locked
+# 40 ps, so revision A's constraints have to fail this run's sdc check.
+revb-probe: place
+	-signoff run tests/cases/revb_uncertainty_probe.toml --early $(FLOW)/4_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/revb_probe
+	python3 -c 'import json, sys; items = json.load(open("$(SIGNOFF_OUT)/revb_probe/report.json"))["checks"]["sdc"]["items"]; sys.exit(0 if any(i["name"] == "uncertainty/func" and i["status"] == "fail" for i in items) else 1)'
+
+# LAYOUT PICTURE
+picture: place
+	@mkdir -p build/picture
+	echo "read_db $(FLOW)/4_place.odb" > build/picture/write_def.tcl
+	echo "write_def build/picture/4_place.def" >> build/picture/write_def.tcl
+	$(OPENROAD) build/picture/write_def.tcl > build/picture/write_def.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/4_place.def build/picture/layout.png
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) function
+	$(MAKE) xcheck xcheck-fault
+	$(MAKE) place check-floorplan check-floorplan-fault
+	$(MAKE) early
