@@ -63,7 +63,7 @@ Findings
      - serious
      - Both predictor adders sit in P4. The multiply takes P10 and P11, and
        only the result select stands in front of the output register.
-     - placed timing at the slow corner, recorded in the run records
+     - runs R3 and R5 (placed setup WNS +1.216 ns, +0.414 ns after the tree)
    * - DR-6
      - The scrubber walked all 256 words of every geometry bank, and the 192
        words a lane that are never loaded flooded the uncorrectable count.
@@ -85,8 +85,8 @@ Findings
      - The tree is built to 0.6 ns at the slow corner in revision A
        (``set_max_transition 0.6 -clock_path``). A project script reads the
        slew at every clock-tree pin at each corner and mode.
-     - clock slew script in ``make signoff`` (not yet run, the tree is not
-       built)
+     - run R5 (slow-corner clock slew at most 0.592 ns, read by the flow);
+       the own script for every corner and mode is not written yet
    * - DR-9
      - SRAM input hold binds at the fast corner (0.41 ns on the 256x64 data
        inputs), so an SRAM clock advance sized at the slow corner leaves
@@ -94,15 +94,15 @@ Findings
      - moderate
      - The SRAM clock advance is sized at the fast corner with 60 ps hold
        uncertainty.
-     - hold report at the fast corner after clock tree synthesis (not yet
-       run)
+     - run R5 (advance 0.18 to 0.37 ns at the fast corner, three macros
+       short of 0.35 ns, covered by hold repair at 40 ps)
    * - DR-10
      - ``WINDOW`` moves the cell count by only about 3% over 12 to 24, so the
        sizing rule may always end at 24, the slowest window.
      - moderate
      - None needed. The count is sign-off's logic cells, and a miss outside
        the range is reported, never padded.
-     - first synthesis count in the run records
+     - run R2 (41,137 logic cells at WINDOW 12, 43,255 at 24)
    * - DR-11
      - With the markers lost for 16 frames, the read buffer stayed on an old
        frame whose tag matched again 16 frames later, so tracks got z from
@@ -121,8 +121,7 @@ Findings
      - The case does not hold. In sign-off a named clock entry that follows
        the catch-all entry tightens it, so revision B's own ``clk`` entry of
        60 ps binds.
-     - early sign-off run of the revision B configuration on the revision A
-       constraints, which must fail the uncertainty item
+     - run R4 (the revision B entry fails revision A's 40 ps in both modes)
    * - DR-13
      - Counting each uncorrectable word once needs a flag for each of the
        2,176 scrubbed words. A design that remembers the last bad address per
@@ -130,4 +129,5 @@ Findings
      - moderate
      - The once-only rule is dropped. Every uncorrectable read by a track or
        the scrubber is counted, and software judges the rise of the counter.
-     - bench +test=errors (double error found by the scrubber)
+     - bench +test=errors (double error found by the scrubber, counted on
+       every pass)

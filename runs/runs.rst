@@ -59,3 +59,23 @@ not yet meaningful. Areas are standard cells only.
      - n/a
      - n/a
      - ``r4_revb_uncertainty.rst``
+   * - R5
+     - a1d03cf
+     - clock tree, repaired
+     - +0.414
+     - 0
+     - +0.050 slow, +0.040 fast
+     - not routed
+     - not run
+     - 868,934 placed, +15,350 hold buffers
+     - ``r5_clock_tree.rst``
+   * - R6
+     - a1d03cf
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 4,081
+     - not run
+     - as R5
+     - ``r6_global_route.rst``

@@ -764,6 +764,21 @@ module ssm_tb;
     require(model.stored(5, 13) == codeword(0, value), "write survives the cancelled write-back");
     require_counter(CORRECTED, 2, 2, "upset of word 13 counted once");
 
+    // a write to another word leaves a held write-back alone
+    require(model.may_plant_single(0, 14) && model.may_plant_single(0, 15), "curvature words 14 and 15 free");
+    raw_curvature(0, 14, flipped(0, model.stored(0, 14), 1));
+    value = curvature_data();
+    send_data({7'b0, value}, 4);
+    for (int i = 0; i < 12; i++) begin
+      shoot(0, 14, 14'(random32()));
+      step();
+    end
+    send_config(command_word(3'd0, 3'd0, 0, 0, 8'd15));
+    idle(WRITEBACK_IDLE + 4);
+    read_word(0, 0, 14, 0);
+    read_word(0, 0, 14, 1);
+    require(model.clean(0, 14), "write-back of word 14 survives the write to word 15");
+
     // scrubbing with the bus idle
     require(model.may_plant_single(0, 200) && model.may_plant_single(9, 250), "scrub words free");
     raw_curvature(0, 200, flipped(0, model.stored(0, 200), 1));
@@ -776,7 +791,7 @@ module ssm_tb;
     read_word(1, 4, 250, 0);
     read_word(1, 0, 201, 1);
     require(model.clean(0, 200) && model.clean(9, 250), "scrubber credited");
-    require_counter(CORRECTED, 4, 4, "scrubber counts both upsets");
+    require_counter(CORRECTED, 5, 5, "scrubber counts both upsets");
     require_counter(UNCORRECTABLE, 1, COUNTER_MAX, "scrubber counts the double error");
     write_curvature(201, curvature_data());
     idle(SCRUB_MARGIN);
@@ -794,7 +809,7 @@ module ssm_tb;
       read_word(m / 5, m % 5, last, 0);
       require(model.clean(m, last), "last word scrubbed");
     end
-    require_counter(CORRECTED, 14, 14, "every scrubber counts its upset");
+    require_counter(CORRECTED, 15, 15, "every scrubber counts its upset");
     idle(SCRUB_MARGIN);
     status_clear(7);
     idle(STATUS_DELAY);
