@@ -5,10 +5,8 @@
     "rtl/ssm_clock_gate.sv",
     "rtl/ssm_sram_256x64.sv",
     "rtl/ssm_sram_256x32.sv",
-    "rtl/ssm_secded64_encode.sv",
-    "rtl/ssm_secded64_decode.sv",
-    "rtl/ssm_secded32_encode.sv",
-    "rtl/ssm_secded32_decode.sv",
+    "rtl/ssm_secded_encode.sv",
+    "rtl/ssm_secded_decode.sv",
     "rtl/ssm_phi_predictor.sv",
     "rtl/ssm_z_unit.sv",
     "rtl/ssm_status.sv",
@@ -24,22 +22,58 @@
     "rtl/ssm.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ssm_tb",
-    "files": ["model/ssm_model.sv", "tb/ssm_tb.sv"],
+    "files": [
+      "model/ssm_model.sv",
+      "tb/ssm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=config", "+test=errors", "+test=frames", "+test=reset",
-                 "+test=matching", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=errors",
+      "+test=frames",
+      "+test=reset",
+      "+test=matching",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ssm_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ssm_func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 12},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ssm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

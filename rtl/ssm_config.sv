@@ -126,7 +126,7 @@ module ssm_config
 
   assign curvature = command & table_access & ~geometry;
 
-  ssm_secded64_encode u_crv_encode (
+  ssm_secded_encode u_crv_encode (
     .data     (data_register[56:0]),
     .codeword (crv_encoded)
   );
@@ -164,7 +164,10 @@ module ssm_config
 
   assign geo_push = command & needs_data & geometry;
 
-  ssm_secded32_encode u_geo_encode (
+  ssm_secded_encode #(
+    .N (32),
+    .K (26)
+  ) u_geo_encode (
     .data     (data_register[25:0]),
     .codeword (geo_encoded)
   );

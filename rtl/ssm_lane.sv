@@ -201,7 +201,7 @@ module ssm_lane
   logic [SUPERLAYERS-1:0][PHI_BITS-1:0] p3_shift;
   logic                                p3_table_error;
 
-  ssm_secded64_decode u_crv_decode (
+  ssm_secded_decode u_crv_decode (
     .codeword     (crv_word),
     .data         (crv_decoded),
     .corrected    (crv_corrected),
@@ -411,7 +411,10 @@ module ssm_lane
 
     assign geo_word[s] = captured;
 
-    ssm_secded32_decode u_decode (
+    ssm_secded_decode #(
+      .N (32),
+      .K (26)
+    ) u_decode (
       .codeword     (geo_word[s]),
       .data         (geo_decoded[s]),
       .corrected    (geo_corrected[s]),

@@ -1,12 +1,13 @@
-// SEC-DED (64,57) encoder for curvature table words.
-module ssm_secded64_encode (
-  input  logic [56:0] data,
-  output logic [63:0] codeword
+// SEC-DED encoder, (64,57) for curvature words and (32,26) for geometry words.
+module ssm_secded_encode #(
+  parameter int N = 64,                       // codeword bits
+  parameter int K = 57                        // data bits
+) (
+  input  logic [K-1:0] data,
+  output logic [N-1:0] codeword
 );
 
-  localparam int N = 64;                      // codeword bits
-  localparam int K = 57;                      // data bits
-  localparam int R = 6;                       // Hamming check bits
+  localparam int R = N - K - 1;               // Hamming check bits
 
   // POSITION TABLES
   function automatic int data_position(int index);

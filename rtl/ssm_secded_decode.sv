@@ -1,15 +1,16 @@
-// SEC-DED (32,26) decoder for geometry bank words.
-module ssm_secded32_decode (
-  input  logic [31:0] codeword,
-  output logic [25:0] data,
-  output logic [31:0] corrected,
+// SEC-DED decoder, (64,57) for curvature words and (32,26) for geometry words.
+module ssm_secded_decode #(
+  parameter int N = 64,                       // codeword bits
+  parameter int K = 57                        // data bits
+) (
+  input  logic [N-1:0] codeword,
+  output logic [K-1:0] data,
+  output logic [N-1:0] corrected,
   output logic        single_error,
   output logic        double_error
 );
 
-  localparam int N = 32;                      // codeword bits
-  localparam int K = 26;                      // data bits
-  localparam int R = 5;                       // Hamming check bits
+  localparam int R = N - K - 1;               // Hamming check bits
 
   // POSITION TABLES
   function automatic int data_position(int index);
