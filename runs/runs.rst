@@ -79,3 +79,13 @@ not yet meaningful. Areas are standard cells only.
      - not run
      - as R5
      - ``r6_global_route.rst``
+   * - R7
+     - 0782ab7
+     - detailed placement (``.ci/run`` on a clean clone)
+     - +0.826
+     - 0
+     - -0.115 (ideal)
+     - not routed
+     - not run
+     - as placed in R5
+     - ``r7_ci_clean_clone.rst``
