@@ -275,7 +275,11 @@ clocks a+1 to b+1. Then:
 * no result or reply leaves at clocks a+1 to b+1, and a track sampled before a
   whose result would leave at or after a+1 is lost,
 * the first input accepted is the one sampled at clock b+2, and the frame logic
-  is then out of step.
+  is then out of step,
+* a configuration command sampled before a is in flight like a track, so a
+  table access that would fall at clock a+1 or later is lost and the word
+  keeps its old contents (a geometry write reaches its bank 7 clocks after its
+  command, a curvature write 1 clock after).
 
 The minimum reset is one clock (b = a). It clears everything above in one
 edge, because every gated clock group is enabled while the registered reset is
