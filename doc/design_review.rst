@@ -131,3 +131,13 @@ Findings
        the scrubber is counted, and software judges the rise of the counter.
      - bench +test=errors (double error found by the scrubber, counted on
        every pass)
+   * - DR-14
+     - The inner SRAM rows of the plan (a geometry bank and the curvature
+       table, facing the channel) let no vertical wire cross 1,220 um of each
+       lane, and the tables' write data came from the middle band to pins on
+       the far side. Global routing overflowed by 4,081.
+     - serious
+     - All four geometry banks go in the edge row. The curvature table stands
+       alone in the inner row, centred, with its pins towards the middle band
+       (specification, Floorplan).
+     - run R8 (raw overflow 12,995 down to 1,699, full global route 0)

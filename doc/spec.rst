@@ -367,3 +367,51 @@ in parts that the first estimate left out or underrated:
 Cell area after scan replacement is about 825,000 um2 against the planned
 580,000 um2, and the macros take 582,280 um2. At 56% utilization the core is
 1,944 x 1,293 um (ratio 1.50) and the die 1,964 x 1,315 um.
+
+Floorplan
+---------
+
+The outline follows from the cell area at 56% utilization with a core ratio of
+1.5, east-west the long side. Run R9 gives a die of 1,957.9 x 1,311.7 um and a
+core of 1,937.8 x 1,289.0 um.
+
+Macros are never rotated, because their pins are Metal2 on one long edge. They
+are only mirrored, so that the pins face the logic that uses them.
+
+* Each lane has an edge row with its four geometry banks, against the south
+  core edge for lane 0 and the north edge for lane 1, flush west, 20 um apart,
+  pins towards the core.
+* Each lane's curvature table stands alone, 151.2 um from its edge row (pin
+  edge to pin edge), centred east-west, with its pins towards the middle of the
+  die. Its write data comes from the configuration engine and the write-back
+  path, and its read data goes to the phi predictors, all of which sit in the
+  middle band.
+* Between the edge row and the table lies the lane's channel, which holds the
+  geometry capture registers, decoders and z units. It meets the middle band
+  on both sides of the table, about 570 um on each.
+* The macros block Metal1 to Metal4, and Metal2 and Metal4 are the only
+  vertical signal layers below Metal5, so no vertical wire can cross a macro.
+  The first floorplan (a geometry bank and the table in an inner row facing the
+  channel) overflowed global routing for that reason. Run R8 compares the
+  variants.
+* Keep-outs are 20 um on a macro's pin edge and 10 um on its other edges.
+
+The pins are placed by edge:
+
+=====  ==========================================================
+Edge   Ports
+=====  ==========================================================
+West   segment streams, ``seg_frame``, ``seg_tag`` and ``clk``, in the
+       middle band
+South  ``rst_n`` and both track lanes, east of lane 0's edge row
+East   results, lane 0 at the height of its channel, lane 1 at its own
+North  scan ports, east of lane 1's edge row
+=====  ==========================================================
+
+The grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch
+(VDD and VSS), and Metal5 straps over every macro, 2 um wide every 7.5 um,
+which join the macros' Metal4 supply pins. The supply pins are on TopMetal1.
+Signals use Metal2 to Metal5, and nothing is drawn on TopMetal2. IR drop is
+judged with feed points where the chip's TopMetal2 straps would cross the
+TopMetal1 straps. We assume horizontal TopMetal2 straps with VDD and VSS each
+at a 150 um pitch, VDD 37.5 um and VSS 112.5 um above the die's south edge.

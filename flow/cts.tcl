@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
 puts "[llength $srams] SRAM clock pins taken off the tree"
 
 # CLOCK TREE
+# Dummy loads are switched off because the tree builder stops with CTS-0118 while
+# inserting them on this design. The gated branches are balanced without them.
 set cells_before_tree [llength [$block getInsts]]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \

@@ -83,10 +83,9 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 }
 
 # MACROS
-# Each lane keeps two facing rows across its channel. The edge row (banks 0 to 2)
-# lies against the south or north core edge, flush west; the inner row (bank 3,
-# then the curvature table) is flush east. Pins face the channel, so lane 0's
-# edge row and lane 1's inner row are mirrored.
+# Each lane keeps an edge row of geometry banks against the south or north core
+# edge, flush west, and an inner row across the lane's channel. Pins face the
+# channel, so lane 0's edge row and lane 1's inner row are mirrored.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -108,22 +107,31 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+proc row_width {insts} {
+  global macro_gap
+  set width [expr {-$macro_gap}]
+  foreach inst $insts {
+    set width [expr {$width + [lindex [macro_size $inst] 0] + $macro_gap}]
+  }
+  return $width
+}
+
 set macro_sites {}
 foreach lane {0 1} {
-  set edge_row [lmap bank {0 1 2} {dict get $macros $lane $bank}]
-  set inner_row [list [dict get $macros $lane 3] [dict get $macros $lane crv]]
+  set edge_row [lmap slot $edge_row_macros {dict get $macros $lane $slot}]
+  set inner_row [lmap slot $inner_row_macros {dict get $macros $lane $slot}]
   set height [lindex [macro_size [lindex $edge_row 0]] 1]
 
   if {$lane == 0} {
     set edge_y $core_y0
     set edge_orient MX
     set inner_y [expr {$core_y0 + $height + $lane_channel}]
-    set inner_orient R0
+    set inner_orient [expr {$inner_row_faces eq "channel" ? "R0" : "MX"}]
   } else {
     set edge_y [expr {$core_y1 - $height}]
     set edge_orient R0
     set inner_y [expr {$core_y1 - 2 * $height - $lane_channel}]
-    set inner_orient MX
+    set inner_orient [expr {$inner_row_faces eq "channel" ? "MX" : "R0"}]
   }
 
   set x $core_x0
@@ -131,16 +139,31 @@ foreach lane {0 1} {
     lappend macro_sites $inst $x $edge_y $edge_orient
     set x [expr {$x + [lindex [macro_size $inst] 0] + $macro_gap}]
   }
-  set x $core_x1
-  foreach inst [lreverse $inner_row] {
-    set x [expr {$x - [lindex [macro_size $inst] 0]}]
+
+  # Inner row: flush east, centred, or split with its first macro flush west
+  # and the rest flush east.
+  set inner_x [expr {$core_x1 - [row_width $inner_row]}]
+  if {$inner_row_align eq "centre"} {
+    set inner_x [expr {($core_x0 + $core_x1 - [row_width $inner_row]) / 2}]
+  }
+  set x $inner_x
+  foreach inst $inner_row {
+    if {$inner_row_align eq "split" && $inst ne [lindex $inner_row 0]} {
+      set x [expr {$core_x1 - [row_width [lrange $inner_row [lsearch $inner_row $inst] end]]}]
+    } elseif {$inner_row_align eq "split"} {
+      set x $core_x0
+    }
     lappend macro_sites $inst $x $inner_y $inner_orient
-    set x [expr {$x - $macro_gap}]
+    set x [expr {$x + [lindex [macro_size $inst] 0] + $macro_gap}]
   }
 }
 
+if {[llength $macro_sites] != 4 * [llength [dict values [dict get $macros 0]]] * 2} {
+  fail "the macro rows leave out some of the macros"
+}
+
 # The SRAM pins sit off any 0.48 grid, so macros go exactly where asked, with
-# their corners on the track grid. East-flush ones round down.
+# their corners on the track grid. Rounding is down, which keeps east-flush ones inside.
 foreach {inst x y orient} $macro_sites {
   set x [expr {floor($x / $track_pitch_x + 1e-6) * $track_pitch_x}]
   set y [expr {round($y / $track_pitch_y) * $track_pitch_y}]
@@ -213,7 +236,7 @@ place_band [ports {clk}] west [expr {$band_mid - 1}] [expr {$band_mid + 1}]
 place_band [ports {seg_sl2*}] west [expr {$band_mid + $centre}] [expr {$band_y1 - $quarter}]
 place_band [ports {seg_sl3*}] west [expr {$band_y1 - $quarter}] $band_y1
 
-set edge_row_end [lindex [macro_box [dict get $macros 0 2]] 2]
+set edge_row_end [lindex [macro_box [dict get $macros 0 [lindex $edge_row_macros end]]] 2]
 place_band [ports {rst_n trk0_valid trk0_data* trk1_valid trk1_data*}] south \
   [expr {$edge_row_end + $macro_halo_side}] [expr {$core_x1 - $macro_halo_side}]
 
@@ -223,7 +246,7 @@ place_band [ports {res0_valid res0_data*}] east $channel_y0 $channel_y1
 place_band [ports {res1_valid res1_data*}] east \
   [expr {$core_y1 + $core_y0 - $channel_y1}] [expr {$core_y1 + $core_y0 - $channel_y0}]
 
-set edge_row_end [lindex [macro_box [dict get $macros 1 2]] 2]
+set edge_row_end [lindex [macro_box [dict get $macros 1 [lindex $edge_row_macros end]]] 2]
 place_band [ports {scan_en scan_in* scan_out*}] north \
   [expr {$edge_row_end + $macro_halo_side}] [expr {$core_x1 - $macro_halo_side}]
 

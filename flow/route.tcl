@@ -163,12 +163,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 report_clock_skew -setup -scenes slow -digits 3 >> $timing
 report_clock_skew -hold -scenes fast -digits 3 >> $timing
 
+# Router markers and antenna nets are recorded here and judged by sign-off, so
+# that a dirty route still reaches GDS and a complete sign-off report.
 set findings [design_findings $reports/route]
+set open_items {}
 if {$markers} {
-  lappend findings "$markers router markers, in $reports/route_drc.rpt"
+  lappend open_items "$markers router markers, in $reports/route_drc.rpt"
 }
 if {$antenna_nets} {
-  lappend findings "$antenna_nets nets break antenna rules, in $reports/route_antennas.txt"
+  lappend open_items "$antenna_nets nets break antenna rules, in $reports/route_antennas.txt"
 }
 step checks
 
@@ -189,6 +192,9 @@ puts $summary [format "max_cap_violations  %d" [sta::max_capacitance_violation_c
 puts $summary [format "max_fanout_violations %d" [sta::max_fanout_violation_count]]
 foreach finding $findings {
   puts $summary "FINDING $finding"
+}
+foreach item $open_items {
+  puts $summary "OPEN $item"
 }
 close $summary
 puts [exec cat $reports/route.txt]

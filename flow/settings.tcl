@@ -29,6 +29,10 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # MACRO ROWS
+set edge_row_macros {0 1 2 3}       ;# geometry banks, west to east
+set inner_row_macros {crv}          ;# curvature table
+set inner_row_align centre          ;# east, centre or split
+set inner_row_faces band            ;# pins towards the channel or the middle band
 set macro_gap 20.16                 ;# between macros of one row
 set macro_halo_pin 20.0             ;# keep-out on the pin edge, towards the channel
 set macro_halo_side 10.0            ;# keep-out on the other three edges

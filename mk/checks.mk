@@ -4,14 +4,14 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: bench function early xcheck xcheck-fault picture revb-probe ci
+.PHONY: bench function early xcheck xcheck-fault picture revb-probe power-sources signoff ci
 
 # FUNCTION
 bench:
 	signoff run signoff/ssm.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 function:
-	signoff run signoff/ssm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/ssm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 xcheck:
 	sh scripts/xcheck.sh
@@ -37,6 +37,15 @@ picture: place
 	echo "write_def build/picture/4_place.def" >> build/picture/write_def.tcl
 	$(OPENROAD) build/picture/write_def.tcl > build/picture/write_def.log
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/4_place.def build/picture/layout.png
+
+# IR-DROP FEED POINTS
+# The committed signoff/ssm.power.toml must equal this one (sign-off's rebuilt check).
+power-sources: pdn
+	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW)/ssm.power.toml $(OPENROAD) scripts/feed_points.tcl
+
+# WHOLE SIGN-OFF
+signoff: gds power-sources
+	signoff run signoff/ssm.toml -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
 ci:

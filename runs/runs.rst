@@ -89,3 +89,13 @@ not yet meaningful. Areas are standard cells only.
      - not run
      - as placed in R5
      - ``r7_ci_clean_clone.rst``
+   * - R8
+     - synthesis of 0782ab7, six floorplans in scratch copies
+     - global route (no rip-up on six, full on two)
+     - +0.769 to +1.084 (placed)
+     - 0
+     - n/a
+     - 12,995 (R6 floorplan) down to 1,699 raw, 0 full (v4)
+     - not run
+     - as placed
+     - ``r8_floorplan.rst``

@@ -94,8 +94,8 @@ verdict macro_legal [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad 
 set bad [lmap inst $macros {expr {[$inst getOrient] in $allowed_orientations ? [continue] : "[$inst getName] [$inst getOrient]"}}]
 verdict macro_orientation [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "R0 or MX only ($allowed_orientations allowed)"}]
 
-# A row is the macros that share a lower edge. Pins (bottom edge in R0, top
-# edge in MX) must face the other row of the same half, across the channel.
+# Pins (bottom edge in R0, top edge in MX) face the middle of the die: the edge
+# rows towards their channels, the curvature tables towards the middle band.
 proc pin_side {inst} {
   return [expr {[$inst getOrient] in {R0 MY} ? "south" : "north"}]
 }
@@ -104,20 +104,12 @@ set middle [expr {($dy0 + $dy1) / 2}]
 set bad {}
 foreach inst $macros {
   lassign [box_of [$inst getBBox]] bx0 by0 bx1 by1
-  set across ""
-  foreach other $macros {
-    lassign [box_of [$other getBBox]] ox0 oy0 ox1 oy1
-    if {$oy0 == $by0 || ($oy0 < $middle) != ($by0 < $middle)} continue
-    if {$across eq "" || abs($oy0 - $by0) < abs($across - $by0)} {
-      set across $oy0
-    }
-  }
-  set wanted [expr {$across eq "" ? "" : $across > $by0 ? "north" : "south"}]
+  set wanted [expr {($by0 + $by1) / 2 < $middle ? "north" : "south"}]
   if {[pin_side $inst] ne $wanted} {
-    lappend bad "[$inst getName] pins face [pin_side $inst], its channel lies [expr {$wanted eq "" ? "nowhere" : $wanted}]"
+    lappend bad "[$inst getName] pins face [pin_side $inst], the middle of the die lies $wanted"
   }
 }
-verdict macro_pins_face_channel [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "every macro's pins face its lane channel"}]
+verdict macro_pins_face_middle [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "every macro's pins face the middle of the die"}]
 
 # KEEP-OUTS
 # Every macro sits in a hard placement blockage at least the side halo wider,

@@ -1,4 +1,4 @@
-include = "signoff/ssm.limits.toml"
+include = ["signoff/ssm.limits.toml", "signoff/ssm.power.toml"]
 design = "design.json"
 
 [files]
@@ -28,3 +28,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[rebuilt]]
+committed = "signoff/ssm.power.toml"
+built = "build/flow/ssm.power.toml"
