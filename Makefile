@@ -31,6 +31,7 @@ PDN_INPUTS := flow/pdn.tcl $(COMMON) $(FLOW)/2_floorplan.odb
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(FLOW)/3_pdn.odb
 CTS_INPUTS := flow/cts.tcl $(COMMON) $(SDC) $(FLOW)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl $(COMMON) $(SDC) $(FLOW)/5_cts.odb
+ECO_INPUTS := flow/eco.tcl $(COMMON) $(SDC) $(FLOW)/6_route.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def
 
 OPENROAD := openroad -no_init -exit
@@ -56,7 +57,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts route gds check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-fault clean-flow
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,yosys -c flow/synth.tcl)
@@ -77,8 +78,21 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW)/6_route.odb,$(OPENROAD) flow/route.tcl)
 
+# Repair on the routed database with extracted parasitics, as an ECO. It is
+# not yet in the chain to GDS (see the README's open items).
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(FLOW)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+
 gds: route
 	$(call stage,gds,$(GDS_INPUTS),$(FLOW)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$(FLOW)/final.gds)
+
+# HAND-OFF VIEWS
+# One session for each corner's timing view.
+views: gds
+	@mkdir -p build/views $(LOGS)
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
+	ls -l build/views
 
 # FLOORPLAN CHECKS
 check-floorplan: place
@@ -98,3 +112,4 @@ check-floorplan-fault: place
 clean-flow:
 	rm -rf $(FLOW)
 include mk/checks.mk
+include mk/signoff.mk

@@ -44,8 +44,13 @@ power-sources: pdn
 	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW)/ssm.power.toml $(OPENROAD) scripts/feed_points.tcl
 
 # WHOLE SIGN-OFF
+# The project's own checks run first, and the sign-off verdict comes last; make
+# fails when either fails.
 signoff: gds power-sources
-	signoff run signoff/ssm.toml -j $(SIGNOFF_JOBS)
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/ssm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
