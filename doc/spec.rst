@@ -335,7 +335,9 @@ Clocking, scan and modes
   every gated group that holds reset state.
 * Full scan, eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted
   with ``scan_en`` high. The RTL has the scan ports, with the outputs tied low.
-  The chains are stitched after placement.
+  The chains are stitched after placement, so in function mode each
+  ``scan_out`` bit carries the last register of its chain and has no defined
+  value.
 
 Size
 ----

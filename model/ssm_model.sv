@@ -16,6 +16,7 @@ package ssm_model_pkg;
   localparam int SCRUB_IDLE = 300;            // holds a full pass of every macro
   localparam int SCRUB_MARGIN = 64;           // lets a late scrub event reach its counter
   localparam int SHADOW_CLOCKS = 24;
+  localparam int GEOMETRY_WRITE_DELAY = 7;    // command to bank, in clocks
 
   // COUNTERS
   localparam int CORRECTED = 0;
@@ -56,6 +57,15 @@ package ssm_model_pkg;
     UPSET_DONE                                // counted and cleared
   } upset_state;
 
+  // Contents of a geometry word before a write that may still be in flight
+  typedef struct {
+    int stored_at;
+    int macro;
+    int address;
+    bit [63:0] code;
+    bit known;
+  } geometry_store;
+
   typedef struct {
     upset_state state;
     bit attached;                             // the word still holds the error
@@ -76,6 +86,7 @@ package ssm_model_pkg;
     int single_count [MACROS];
     upset_record upsets [int];
     int next_upset;
+    geometry_store in_flight [$];
 
     // FRAMES
     bit in_step;
@@ -104,6 +115,7 @@ package ssm_model_pkg;
     expected_word result [2];
     int now;
     bit reset_registered;
+    bit reset_before;
     bit armed;
     int idle_clocks;
     int bench_errors;
@@ -149,6 +161,7 @@ package ssm_model_pkg;
       end
       now = 0;
       reset_registered = 0;
+      reset_before = 0;
       armed = 0;
       idle_clocks = 0;
       bench_errors = 0;
@@ -502,10 +515,15 @@ package ssm_model_pkg;
         0: begin
           bit [63:0] word = (table_field == 0) ? encode({7'b0, data_register[56:0]}, 64)
                                                : encode({38'b0, data_register[25:0]}, 32);
+          note_store(table_field, address);
+          note_store(5 + table_field, address);
           store(table_field, address, word);
           store(5 + table_field, address, word);
         end
-        1: store(lane * 5 + table_field, address, data_register);
+        1: begin
+          note_store(lane * 5 + table_field, address);
+          store(lane * 5 + table_field, address, data_register);
+        end
         2: begin
           int m = lane * 5 + table_field;
           bit [63:0] fixed;
@@ -633,6 +651,42 @@ package ssm_model_pkg;
           endcase
     endfunction
 
+    // WRITES CUT BY RESET
+    // The model stores a table word at its command, but a geometry write
+    // reaches the bank only seven clocks later. Reset drops it if it would land
+    // at the first clock of the registered reset or after, so the old word is
+    // put back.
+    function void note_store(int m, int a);
+      geometry_store entry;
+      if (m % 5 == 0) return;
+      while (in_flight.size() > 0 && in_flight[0].stored_at < now - GEOMETRY_WRITE_DELAY)
+        void'(in_flight.pop_front());
+      entry.stored_at = now;
+      entry.macro = m;
+      entry.address = a;
+      entry.code = code[m][a];
+      entry.known = known[m][a];
+      in_flight.push_back(entry);
+    endfunction
+
+    function void undo_late_writes();
+      while (in_flight.size() > 0) begin
+        geometry_store entry = in_flight.pop_back();
+        int m = entry.macro;
+        int a = entry.address;
+        if (entry.stored_at + GEOMETRY_WRITE_DELAY < now) continue;
+        if (entry.known) store(m, a, entry.code);
+        else begin
+          tally(m, a, -1);
+          upset_detach(m, a, 0);
+          code[m][a] = entry.code;
+          known[m][a] = 0;
+          requested[m][a] = 0;
+          tally(m, a, 1);
+        end
+      end
+    endfunction
+
     // RESET
     function void run_reset();
       for (int l = 0; l < 2; l++)
@@ -661,6 +715,7 @@ package ssm_model_pkg;
       if (reset_registered) armed = 1;
 
       advance_counters();
+      if (reset_registered && !reset_before) undo_late_writes();
       if (reset_registered) run_reset();
 
       ignore = !in.rst_n || reset_registered;
@@ -693,6 +748,7 @@ package ssm_model_pkg;
           wild[c] = 1;
           wild_source_time[c] = now;
         end
+      reset_before = reset_registered;
       reset_registered = !in.rst_n;
     endfunction
 

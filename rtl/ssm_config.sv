@@ -341,7 +341,7 @@ module ssm_config
   logic [1:0] geo_bank;
 
   assign geo_entry = line_command[6];
-  assign geo_command = line_valid[6] & (geo_entry.opcode != OP_STATUS_READ[1:0])
+  assign geo_command = line_valid[6] & ~rst & (geo_entry.opcode != OP_STATUS_READ[1:0])
                      & (geo_entry.table_field != 3'd0);
   assign geo_bank = 2'(geo_entry.table_field - 3'd1);
   assign geo_pop = geo_command & ~geo_entry.opcode[1];

@@ -115,7 +115,6 @@ module ssm_tb;
       if (!ssm_model::accepts(model.result[1], res1_valid, res1_data))
         fail($sformatf("res1 expected %s actual valid=%0b data=%014h",
                        ssm_model::describe(model.result[1]), res1_valid, res1_data));
-      if (scan_out !== 8'h00) fail($sformatf("scan_out expected 00 actual %02h", scan_out));
       note_results();
     end
 
@@ -1009,6 +1008,41 @@ module ssm_tb;
     shoot(1, 84, 14'(random32()));
     step();
     idle(LATENCY);
+
+    // table writes in flight when reset acts
+    for (int k = 1; k <= 8; k++) begin
+      int bank = k % 4;
+      int address = 100 + k;
+      bit [63:0] original = model.stored(1 + bank, address);
+      bit [25:0] written = geometry_data();
+      write_geometry(bank, address, written);
+      idle(k - 1);
+      pulse_reset(1);
+      idle(2);
+      read_word(0, bank + 1, address, 0);
+      read_word(1, bank + 1, address, 0);
+      idle(LATENCY);
+      require(model.stored(1 + bank, address) == (k < GEOMETRY_WRITE_DELAY ? original : codeword(1, written)),
+              $sformatf("geometry write %0d clocks before reset", k));
+    end
+    value = curvature_data();
+    write_curvature(85, value);
+    pulse_reset(1);
+    idle(2);
+    read_word(0, 0, 85, 0);
+    read_word(1, 0, 85, 1);
+    idle(LATENCY);
+    require(model.stored(5, 85) == codeword(0, value), "curvature write one clock before reset lands");
+    begin
+      bit [63:0] original = model.stored(8, 130);
+      raw_geometry(1, 2, 130, codeword(1, geometry_data()));
+      idle(3);
+      pulse_reset(2);
+      idle(2);
+      read_word(1, 3, 130, 0);
+      idle(LATENCY);
+      require(model.stored(8, 130) == original, "raw geometry write cut by reset");
+    end
 
     // marker in the ignored clock after reset
     wait_phase(15);
