@@ -33,6 +33,26 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before_tree}]
+
+# GATED BRANCH ROOTS
+# The clock gate has drive strength 1, and the tree builder puts the first
+# buffer of a gated branch at the centre of its sinks, up to a few hundred um
+# away. That wire broke the 0.6 ns clock slew limit at the slow corner, so
+# each such buffer is moved beside its gate.
+set moved_roots 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {[lsearch -exact $cts_buffers [[$root getMaster] getName]] < 0} continue
+  $root setLocation {*}[$inst getLocation]
+  incr moved_roots
+}
+detailed_placement
+puts "$moved_roots gated branch roots moved beside their gates"
 step clock_tree
 
 set ::clock_tree_built 1

@@ -86,6 +86,40 @@ if {$overflow > 0} {
   fail "global route overflow $overflow, congestion in $reports/route_congestion.rpt"
 }
 
+# REPAIR AT GLOBAL ROUTE
+# Global-route parasitics move the clock arrivals enough to undo part of the
+# tree stage's hold repair, so setup and hold are repaired again, with scan_en
+# free as before. Cells that the legalizer moves are routed again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+set cells_before_repair [llength [$block getInsts]]
+# Sign-off's slow corner has 12% more capacitance than the flow's extraction,
+# hence the margins.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -verbose
+set log [utl::teeStringEnd]
+set overflow ""
+foreach {line horizontal vertical total} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log] {
+  set overflow $total
+}
+if {$overflow eq ""} {
+  fail "no congestion report in the incremental global route's log"
+}
+if {$overflow > 0} {
+  write_db $results/6_1_global_route_failed.odb
+  fail "global route overflow $overflow after repair, congestion in $reports/route_congestion_repair.rpt"
+}
+global_connect
+check_placement -verbose
+puts "$repair_cells cells added by repair at global route"
+step repair_global
+
 # TIMING AT GLOBAL ROUTE
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
@@ -117,8 +151,7 @@ write_db $results/6_1_global_route.odb
 step fill
 
 # DETAILED ROUTE
-set route_arguments [list -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1]
+set route_arguments [list -output_drc $reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 step detailed_route
 
@@ -185,6 +218,7 @@ foreach corner {slow fast} {
   puts $summary [format "hold_tns_%s_ns    %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
 }
 puts $summary [format "sram_diodes         %d" $diodes]
+puts $summary [format "repair_cells_global %d" $repair_cells]
 puts $summary [format "router_markers      %d" $markers]
 puts $summary [format "antenna_nets        %d" $antenna_nets]
 puts $summary [format "max_slew_violations %d" [sta::max_slew_violation_count]]

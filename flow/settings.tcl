@@ -74,6 +74,7 @@ set flow_dont_use {
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock too, so leaf clusters stop at 8.
 set cts_root_buffer sg13g2_buf_16
+set clock_gate_cell sg13g2_slgcp_1
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60         ;# um

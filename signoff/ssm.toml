@@ -1,10 +1,13 @@
 include = ["signoff/ssm.limits.toml", "signoff/ssm.power.toml"]
 design = "design.json"
 
+[vars]
+flow = "build/flow"                # results of the flow; another run's copy by -D flow=DIR
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [timing]
 max_slew_ns = 1.0                  # revision A maximum transition on core nets
@@ -31,4 +34,9 @@ reason = "scan chains are stitched by location after placement"
 
 [[rebuilt]]
 committed = "signoff/ssm.power.toml"
-built = "build/flow/ssm.power.toml"
+built = "$flow/ssm.power.toml"
+
+[[allow]]
+what = "unread_input"
+names = ["trk1_data[14]"]
+reason = "bit 14 of a track word is reserved and ignored; lane 0 reads it only in configuration words, which lane 1 never carries"
