@@ -235,7 +235,8 @@ is free. Each macro has a write-back queue of two entries.
 * A configuration write (write or raw write) to a word cancels a queued
   write-back of that word in that lane, and also cancels the write-back of any
   read of that word still in flight. A write-back never overwrites data that a
-  configuration write has stored.
+  configuration write has stored. A read whose write-back is cancelled in
+  flight makes no write-back request, so its single error is not counted.
 * A request that finds the queue full is dropped and counted. The scrubber
   finds the word again on its next pass.
 * Configuration reads report the decoder's flags in the reply and never cause
