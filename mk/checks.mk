@@ -44,12 +44,17 @@ power-sources: pdn
 	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW)/ssm.power.toml $(OPENROAD) scripts/feed_points.tcl
 
 # WHOLE SIGN-OFF
-# The project's own checks run first, and the sign-off verdict comes last; make
-# fails when either fails.
+# The project's own checks run beside the sign-off run, with their log in
+# build/own; make fails when either fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds power-sources
+	@mkdir -p build/own
 	@status=0; \
-	$(MAKE) own-checks || status=1; \
-	signoff run signoff/ssm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks > build/own/make_own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/ssm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || { status=1; echo "own checks failed, see build/own/make_own_checks.log"; }; \
+	cat build/own/own_checks.txt; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

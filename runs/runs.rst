@@ -99,3 +99,23 @@ not yet meaningful. Areas are standard cells only.
      - not run
      - as placed
      - ``r8_floorplan.rst``
+   * - R9
+     - d658e6d, with the repair at global route of 7909982
+     - GDS, whole sign-off
+     - -0.007 (sign-off), +0.240 (flow)
+     - -0.007
+     - -0.117 slow, -0.042 fast (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 1,007,631 (sign-off, all standard cells)
+     - ``r9_first_route.rst``
+   * - R10
+     - 8b3927b, on R9's route
+     - ECO (three attempts, none routed clean)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 14 router markers at best
+     - n/a
+     - ``r10_eco_attempts.rst``
