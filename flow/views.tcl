@@ -22,7 +22,7 @@ step read
 # The SDC's driving cell on the clock port would be counted into every arc of
 # the model (about 25 ps), so the clock port is driven ideally here.
 set_input_transition 0 [get_ports clk]
-write_timing_model -corner $corner -library_name ssm_$corner $views/ssm_$corner.lib
+write_timing_model -scene $corner -library_name ssm_$corner $views/ssm_$corner.lib
 step timing_model
 
 if {$corner eq "slow"} {

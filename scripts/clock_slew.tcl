@@ -78,6 +78,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set register_sinks 0
 set sram_sinks 0
+set diode_sinks 0
 set other_sinks {}
 dict for {ref pins} $sinks {
   set master [[ord::get_db] findMaster $ref]
@@ -85,6 +86,9 @@ dict for {ref pins} $sinks {
     incr sram_sinks [llength $pins]
   } elseif {[regexp {^sg13g2_s?df} $ref]} {
     incr register_sinks [llength $pins]
+  } elseif {$ref eq $diode_cell} {
+    # Antenna repair may put a diode on a tree net. Its pin is read like any other.
+    incr diode_sinks [llength $pins]
   } else {
     lappend other_sinks {*}[lmap pin $pins {get_full_name $pin}]
   }
