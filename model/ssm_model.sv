@@ -71,6 +71,7 @@ package ssm_model_pkg;
     bit attached;                             // the word still holds the error
     bit shadowed;                             // placed close to an earlier write-back
     int settle;
+    int read_at;                              // track read that made the request
   } upset_record;
 
   class ssm_model;
@@ -294,6 +295,7 @@ package ssm_model_pkg;
       if (width_of(m) == 32) word[63:32] = '0;
       tally(m, a, -1);
       if (known[m][a] && classify(m, a) == 2) single_until[m][a] = now;
+      withdraw(m, a);
       upset_detach(m, a, 0);
       code[m][a] = word;
       known[m][a] = 1;
@@ -305,6 +307,7 @@ package ssm_model_pkg;
         record.state = record.shadowed ? UPSET_UNSURE : UPSET_FRESH;
         record.attached = 1;
         record.settle = 0;
+        record.read_at = 0;
         upsets[next_upset] = record;
         upset[m][a] = next_upset;
         next_upset++;
@@ -321,6 +324,16 @@ package ssm_model_pkg;
       code[m][a] = fixed;
       requested[m][a] = 0;
       tally(m, a, 1);
+    endfunction
+
+    // A write one or two clocks after the counting track read cancels that
+    // read's request before it is queued, so only the scrubber can have
+    // counted the upset.
+    function void withdraw(int m, int a);
+      int id = upset[m][a];
+      if (id == 0 || !upsets.exists(id)) return;
+      if (upsets[id].state == UPSET_CONFIRMED && now - upsets[id].read_at <= 2)
+        upsets[id].state = UPSET_FRESH;
     endfunction
 
     function bit shadowed(int m, int a);
@@ -398,6 +411,7 @@ package ssm_model_pkg;
         if (id != 0 && upsets.exists(id) && upsets[id].state == UPSET_FRESH) begin
           upsets[id].state = UPSET_CONFIRMED;
           upsets[id].settle = now + STATUS_DELAY;
+          upsets[id].read_at = now;
         end
       end
       return double ? '1 : extract(fixed, width_of(m));
@@ -761,6 +775,13 @@ package ssm_model_pkg;
         return data[31:16] == '0 && int'(data[15:0]) >= e.low && int'(data[15:0]) <= e.high;
       end
       return e.either && (data & e.mask) == (e.other & e.mask);
+    endfunction
+
+    // Narrows the counter range of the reply placed in this clock.
+    function void bound_reply(int lane, int low, int high);
+      int slot = now % 16;
+      if (line[lane][slot].low < low) line[lane][slot].low = low;
+      if (line[lane][slot].high > high) line[lane][slot].high = high;
     endfunction
 
     static function string describe(expected_word e);
