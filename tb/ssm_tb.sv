@@ -170,6 +170,7 @@ module ssm_tb;
   int oversize_rate = 0;                      // per mille of hits placed above the size
   bit [3:0] superlayer_on = 4'hf;
   int planted [$];                            // superlayer * 256 + position, for the next edges
+  bit flood_on = 0;                           // every slot of superlayers 0 to 2 above the size
 
   function automatic void plant(int s, int position);
     planted.push_back(s * 256 + position);
@@ -201,6 +202,9 @@ module ssm_tb;
             if (s < 3 && chance(oversize_rate)) position = SIZE[s] + below(256 - SIZE[s]);
             segment[s][9 * j +: 9] = {1'b1, 8'(position)};
           end
+    if (flood_on)
+      for (int s = 0; s < 3; s++)
+        for (int j = 0; j < 4; j++) segment[s][9 * j +: 9] = {1'b1, 8'(SIZE[s] + j)};
     marker = frames_on && phase == 0;
     if (marker_override == 1) marker = 1;
     if (marker_override == 2) marker = 0;
@@ -372,6 +376,18 @@ module ssm_tb;
     require(model_low >= low && model_high <= high,
             $sformatf("%s (counter %0d bounded %0d..%0d)", text, counter, model_low, model_high));
     status_read(below(2), counter);
+  endtask
+
+  // Reads a counter whose value the test itself pins from the specification,
+  // where the model alone would accept a wider range.
+  task automatic expect_counter(int counter, int low, int high, string text);
+    int model_low, model_high;
+    int lane = below(2);
+    model.counter_range(counter, model_low, model_high);
+    require(model_low <= high && model_high >= low,
+            $sformatf("%s (counter %0d bounded %0d..%0d)", text, counter, model_low, model_high));
+    status_read(lane, counter);
+    model.bound_reply(lane, low, high);
   endtask
 
   // TABLE CONTENTS
@@ -812,8 +828,123 @@ module ssm_tb;
     idle(SCRUB_MARGIN);
     status_clear(7);
     idle(STATUS_DELAY);
+    write_back_after_reset();
+    status_clear(7);
+    idle(STATUS_DELAY);
     status_all(0);
     idle(LATENCY + 2);
+  endtask
+
+  // WRITE-BACK AFTER RESET
+  // Reset puts every scrubber at word 0, so for the next hundred clocks or so
+  // the upsets planted at high words are read by tracks alone and every count
+  // below is exact.
+  task automatic write_back_after_reset();
+    bit [13:0] phi0;
+    bit [56:0] value;
+    bit [25:0] fields;
+    bit [63:0] word;
+
+    // writes one and two clocks behind the read of an upset, curvature
+    pulse_reset(1);
+    idle(1);
+    require(model.may_plant_single(0, 240) && model.may_plant_single(5, 241), "curvature words 240 and 241 free");
+    raw_curvature(0, 240, flipped(0, model.stored(0, 240), 1));
+    raw_curvature(1, 241, flipped(5, model.stored(5, 241), 1));
+    value = curvature_data();
+    send_data({7'b0, value}, 4);
+    shoot(0, 240, 14'(random32()));
+    step();
+    step();
+    send_config(command_word(3'd0, 3'd0, 0, 0, 8'd240));
+    send_data(codeword(5, value), 4);
+    shoot(1, 241, 14'(random32()));
+    step();
+    send_config(command_word(3'd1, 3'd0, 1, 0, 8'd241));
+    idle(WRITEBACK_IDLE);
+    read_word(0, 0, 240, 0);
+    read_word(0, 0, 240, 1);
+    read_word(1, 0, 241, 0);
+    read_word(1, 0, 241, 1);
+    require(model.stored(0, 240) == codeword(0, value) && model.stored(5, 241) == codeword(5, value),
+            "writes behind the reads stand");
+    expect_counter(CORRECTED, 0, 0, "reads with cancelled write-backs not counted");
+
+    // the same in lane 1 geometry bank 2
+    pulse_reset(1);
+    idle(1);
+    require(model.may_plant_single(8, 200), "geometry word 200 free");
+    raw_geometry(1, 2, 200, flipped(8, model.stored(8, 200), 1));
+    phi0 = aim(1, 25, 2, 200);
+    wait_phase(0);
+    step();
+    wait_phase(4);
+    plant_track(1, 25, phi0, 4'b0100);
+    wait_phase(2);
+    fields = geometry_data();
+    send_data({38'b0, fields}, 2);
+    shoot(1, 25, phi0);
+    step();
+    require(found_of(expected(1)) == 4'b0100 && !frame_flag(1), "geometry word 200 read by the track");
+    step();
+    send_config(command_word(3'd0, 3'd3, 0, 0, 8'd200));
+    idle(WRITEBACK_IDLE);
+    read_word(1, 3, 200, 0);
+    read_word(0, 3, 200, 0);
+    require(model.stored(8, 200) == codeword(8, fields), "geometry write behind the read stands");
+    expect_counter(CORRECTED, 0, 0, "geometry read with a cancelled write-back not counted");
+
+    // queue of two overflows
+    pulse_reset(1);
+    idle(1);
+    for (int a = 230; a < 233; a++) begin
+      require(model.clean(0, a), "curvature words 230 to 232 clean");
+      raw_curvature(0, a, flipped(0, model.stored(0, a), 1));
+    end
+    for (int i = 0; i < 16; i++) begin
+      int address = i < 3 ? 230 + i : 160 + i;
+      require(i < 3 || model.clean(0, address), "filler words clean");
+      shoot(0, 8'(address), 14'(random32()));
+      step();
+    end
+    idle(STATUS_DELAY);
+    expect_counter(DROPPED_WRITES, 1, 1, "third upset dropped on the full queue");
+    expect_counter(CORRECTED, 3, 3, "dropped request still counted as corrected");
+    idle(SCRUB_IDLE);
+    read_word(0, 0, 232, 0);
+    read_word(0, 0, 232, 1);
+    require(model.clean(0, 232), "scrubber cleans the dropped upset");
+    expect_counter(CORRECTED, 4, 4, "scrubber counts the dropped upset");
+    expect_counter(DROPPED_WRITES, 1, 1, "scrubber drops nothing");
+
+    // four-clock duplicate window
+    // The track read of the first upset is decoded three clocks after it is
+    // sampled and written back in the next clock. The raw write lands one
+    // clock after that, and the second track reads the new upset.
+    for (int late = 0; late < 2; late++) begin
+      int address = 220 + late;
+      pulse_reset(1);
+      idle(1);
+      require(model.may_plant_single(0, address), "curvature words 220 and 221 free");
+      raw_curvature(0, address, flipped(0, model.stored(0, address), 1));
+      word = flipped(0, codeword(0, {7'b0, curvature_data()}), 1);
+      send_config(data_word(word[63:48]));
+      shoot(0, 8'(address), 14'(random32()));
+      step();
+      send_config(data_word(word[47:32]));
+      send_config(data_word(word[31:16]));
+      send_config(data_word(word[15:0]));
+      send_config(command_word(3'd1, 3'd0, 0, 0, 8'(address)));
+      if (late) step();
+      shoot(0, 8'(address), 14'(random32()));
+      step();
+      idle(STATUS_DELAY);
+      if (late) expect_counter(CORRECTED, 2, 2, "upset read five clocks after a write-back counted");
+      else expect_counter(CORRECTED, 1, 1, "upset read four clocks after a write-back not counted");
+      read_word(0, 0, address, 0);
+      write_curvature(address, curvature_data());
+    end
+    idle(SCRUB_MARGIN);
   endtask
 
   // FRAMES
@@ -941,6 +1072,33 @@ module ssm_tb;
     require(found_of(expected(0)) == 4'b1110, "hits above the size set no position");
     idle(STATUS_DELAY);
     status_all(1);
+
+    // dropped-hit counter up to saturation, twelve a clock
+    status_clear(DROPPED_HITS);
+    flood_on = 1;
+    idle(5400);
+    flood_on = 0;
+    idle(STATUS_DELAY);
+    expect_counter(DROPPED_HITS, 64800, 64800, "twelve dropped hits a clock");
+    flood_on = 1;
+    idle(61);
+    flood_on = 0;
+    idle(STATUS_DELAY);
+    expect_counter(DROPPED_HITS, 65532, 65532, "three below saturation");
+    flood_on = 1;
+    step();
+    flood_on = 0;
+    idle(STATUS_DELAY);
+    expect_counter(DROPPED_HITS, COUNTER_MAX, COUNTER_MAX, "saturated, not wrapped");
+    flood_on = 1;
+    idle(20);
+    flood_on = 0;
+    idle(STATUS_DELAY);
+    expect_counter(DROPPED_HITS, COUNTER_MAX, COUNTER_MAX, "held at saturation");
+    status_read(0, FRAME_ERRORS);
+    status_clear(DROPPED_HITS);
+    idle(STATUS_DELAY);
+    expect_counter(DROPPED_HITS, 0, 0, "cleared after saturation");
     idle(LATENCY + 2);
   endtask
 
