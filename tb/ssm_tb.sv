@@ -848,7 +848,8 @@ module ssm_tb;
     // writes one and two clocks behind the read of an upset, curvature
     pulse_reset(1);
     idle(1);
-    require(model.may_plant_single(0, 240) && model.may_plant_single(5, 241), "curvature words 240 and 241 free");
+    require(model.may_plant_single(0, 240) && model.may_plant_single(5, 241),
+            "curvature words 240 and 241 free");
     raw_curvature(0, 240, flipped(0, model.stored(0, 240), 1));
     raw_curvature(1, 241, flipped(5, model.stored(5, 241), 1));
     value = curvature_data();
@@ -869,6 +870,7 @@ module ssm_tb;
     require(model.stored(0, 240) == codeword(0, value) && model.stored(5, 241) == codeword(5, value),
             "writes behind the reads stand");
     expect_counter(CORRECTED, 0, 0, "reads with cancelled write-backs not counted");
+    idle(LATENCY + 2);
 
     // the same in lane 1 geometry bank 2
     pulse_reset(1);
@@ -893,6 +895,7 @@ module ssm_tb;
     read_word(0, 3, 200, 0);
     require(model.stored(8, 200) == codeword(8, fields), "geometry write behind the read stands");
     expect_counter(CORRECTED, 0, 0, "geometry read with a cancelled write-back not counted");
+    idle(LATENCY + 2);
 
     // queue of two overflows
     pulse_reset(1);
@@ -916,6 +919,7 @@ module ssm_tb;
     require(model.clean(0, 232), "scrubber cleans the dropped upset");
     expect_counter(CORRECTED, 4, 4, "scrubber counts the dropped upset");
     expect_counter(DROPPED_WRITES, 1, 1, "scrubber drops nothing");
+    idle(LATENCY + 2);
 
     // four-clock duplicate window
     // The track read of the first upset is decoded three clocks after it is
@@ -943,6 +947,7 @@ module ssm_tb;
       else expect_counter(CORRECTED, 1, 1, "upset read four clocks after a write-back not counted");
       read_word(0, 0, address, 0);
       write_curvature(address, curvature_data());
+      idle(LATENCY + 2);
     end
     idle(SCRUB_MARGIN);
   endtask
