@@ -924,7 +924,8 @@ module ssm_tb;
     // four-clock duplicate window
     // The track read of the first upset is decoded three clocks after it is
     // sampled and written back in the next clock. The raw write lands one
-    // clock after that, and the second track reads the new upset.
+    // clock after that, and the second track reads the new upset, so its
+    // request comes four clocks after the write-back, or five when late.
     for (int late = 0; late < 2; late++) begin
       int address = 220 + late;
       pulse_reset(1);
@@ -943,8 +944,8 @@ module ssm_tb;
       shoot(0, 8'(address), 14'(random32()));
       step();
       idle(STATUS_DELAY);
-      if (late) expect_counter(CORRECTED, 2, 2, "upset read five clocks after a write-back counted");
-      else expect_counter(CORRECTED, 1, 1, "upset read four clocks after a write-back not counted");
+      if (late) expect_counter(CORRECTED, 2, 2, "request five clocks after a write-back counted");
+      else expect_counter(CORRECTED, 1, 1, "request four clocks after a write-back not counted");
       read_word(0, 0, address, 0);
       write_curvature(address, curvature_data());
       idle(LATENCY + 2);
