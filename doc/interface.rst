@@ -198,7 +198,8 @@ cleared by reset and by a status clear.
 Counter  Name              Counts, per event
 =======  ================  ===========================================================
 0        corrected         single errors found by a track or the scrubber, once for
-                           each write-back request that is not a duplicate
+                           each write-back request that is not a duplicate, dropped
+                           requests included
 1        uncorrectable     double errors found by a track or the scrubber, every read
 2        frame_errors      tracks given the frame-error flag
 3        dropped_hits      valid hits with a position at or above the superlayer's size

@@ -225,20 +225,23 @@ read it, and a geometry bank likewise. So, for every table word:
 Error correction, write-back and scrubbing
 ------------------------------------------
 
-When a track or the scrubber reads a word with a single error, the corrected
-word is written back to that macro in a later clock in which the macro's port
-is free. Each macro has a write-back queue of two entries.
+When a track or the scrubber reads a word with a single error, the decoder
+makes a write-back request (at P3 for a curvature table, at P9 for a geometry
+bank), and the corrected word is written back to that macro in the first
+later clock in which the macro's port is free. Each macro has a write-back
+queue of two entries.
 
-* A request for a word that is already queued, or was written back in the last
-  four clocks, is neither queued nor counted again. One upset read by a burst
+* A request for a word that is already queued, or was written back in the four
+  clocks before the request, is neither queued nor counted again. One upset read by a burst
   of tracks is therefore counted once.
 * A configuration write (write or raw write) to a word cancels a queued
   write-back of that word in that lane, and also cancels the write-back of any
   read of that word still in flight. A write-back never overwrites data that a
   configuration write has stored. A read whose write-back is cancelled in
   flight makes no write-back request, so its single error is not counted.
-* A request that finds the queue full is dropped and counted. The scrubber
-  finds the word again on its next pass.
+* A request that finds the queue full is dropped, and counted both as
+  corrected and as dropped. The scrubber finds the word again on its next
+  pass.
 * Configuration reads report the decoder's flags in the reply and never cause
   a write-back or a count.
 
@@ -367,16 +370,16 @@ in parts that the first estimate left out or underrated:
   because a read can follow every clock (about 500 flops),
 * the eight z multipliers (about 8,500 cells).
 
-Cell area after scan replacement is about 825,000 um2 against the planned
-580,000 um2, and the macros take 582,280 um2. At 56% utilization the core is
-1,944 x 1,293 um (ratio 1.50) and the die 1,964 x 1,315 um.
+Cell area after scan replacement is about 818,000 um2 against the planned
+580,000 um2, and the macros take 582,269 um2. At 56% utilization the core is
+1,934 x 1,293 um (ratio 1.50) and the die 1,955 x 1,315 um (run R11).
 
 Floorplan
 ---------
 
 The outline follows from the cell area at 56% utilization with a core ratio of
-1.5, east-west the long side. Run R9 gives a die of 1,957.9 x 1,311.7 um and a
-core of 1,937.8 x 1,289.0 um.
+1.5, east-west the long side. Run R11 gives a die of 1,954.56 x 1,315.44 um
+(2,571,106 um2) and a core of 1,934.40 x 1,292.76 um.
 
 Macros are never rotated, because their pins are Metal2 on one long edge. They
 are only mirrored, so that the pins face the logic that uses them.
