@@ -119,3 +119,13 @@ not yet meaningful. Areas are standard cells only.
      - 14 router markers at best
      - n/a
      - ``r10_eco_attempts.rst``
+   * - R11
+     - 7909982 (RTL of 323b89b)
+     - GDS, whole sign-off
+     - -0.023 (sign-off), +0.109 (flow)
+     - -0.023
+     - -0.032 slow, -0.038 fast (sign-off, func); shift met
+     - 0
+     - 0 router markers, DRC pass
+     - 1,007,100 (sign-off, all standard cells)
+     - ``r11_full_pass.rst``
