@@ -78,12 +78,11 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(FLOW)/6_route.odb,$(OPENROAD) flow/route.tcl)
 
-# Repair on the routed database with extracted parasitics, as an ECO. It is
-# not yet in the chain to GDS (see the README's open items).
+# Repair on the routed database with extracted parasitics, as an ECO.
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(FLOW)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
 
-gds: route
+gds: eco
 	$(call stage,gds,$(GDS_INPUTS),$(FLOW)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$(FLOW)/final.gds)
 
 # HAND-OFF VIEWS

@@ -41,7 +41,6 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   $inst setPlacementStatus LOCKED
 }
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
@@ -54,40 +53,32 @@ foreach inst [$block getInsts] {
 }
 step repair
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# CHANGED CELLS
 set changed_insts 0
-set dirty [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  if {[string match sg13g2_fill* [lindex $now 0]] || [string match sg13g2_decap* [lindex $now 0]]} continue
   incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set dirty [$net getName] $net
-  }
 }
+
+# ROUTE AGAIN
 # The router cannot read back its own off-grid jogs at SRAM pins and ports
-# (DRT-1010, non-orthogonal wire), and routing only those nets again left
-# hundreds of thousands of markers. Every signal wire is therefore taken
-# out and routed again along the guides that the first route left.
-set edge_nets 0
+# (DRT-1010), and routing along the first route's guides stalled on 14
+# markers (run R10), so every signal net is routed again from a new global
+# route, as in the route stage.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} continue
-  dict set dirty [$net getName] $net
-  incr edge_nets
-}
-dict for {name net} $dirty {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  $net clearGuides
 }
-puts "$changed_insts cells new, resized or moved; [dict size $dirty] nets to route again, $edge_nets of them unchanged"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "$changed_insts cells new, resized or moved"
+global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 global_connect
 step global_route
 
@@ -136,7 +127,6 @@ step checks
 # SUMMARY
 set summary [open $reports/eco.txt w]
 puts $summary [format "changed_cells       %d" $changed_insts]
-puts $summary [format "rerouted_nets       %d" [dict size $dirty]]
 foreach corner {slow fast} {
   puts $summary [format "setup_wns_%s_ns   %.3f (before %.3f)" $corner [sta::worst_slack -max -scene $corner] [dict get $before setup_$corner]]
   puts $summary [format "hold_wns_%s_ns    %.3f (before %.3f)" $corner [sta::worst_slack -min -scene $corner] [dict get $before hold_$corner]]
