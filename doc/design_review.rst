@@ -85,8 +85,8 @@ Findings
      - The tree is built to 0.6 ns at the slow corner in revision A
        (``set_max_transition 0.6 -clock_path``). A project script reads the
        slew at every clock-tree pin at each corner and mode.
-     - run R5 (slow-corner clock slew at most 0.592 ns, read by the flow);
-       the own script for every corner and mode is not written yet
+     - run R12 (own script, every tree pin in both modes: at most 0.434 ns
+       slow and 0.341 ns fast)
    * - DR-9
      - SRAM input hold binds at the fast corner (0.41 ns on the 256x64 data
        inputs), so an SRAM clock advance sized at the slow corner leaves
@@ -94,8 +94,9 @@ Findings
      - moderate
      - The SRAM clock advance is sized at the fast corner with 60 ps hold
        uncertainty.
-     - run R5 (advance 0.18 to 0.37 ns at the fast corner, three macros
-       short of 0.35 ns, covered by hold repair at 40 ps)
+     - runs R5 and R11 (advance 0.215 to 0.371 ns at the fast corner in
+       R11, some macros short of 0.35 ns; R11's last hold misses were one
+       such bank's address pins, repaired by the ECO in R12)
    * - DR-10
      - ``WINDOW`` moves the cell count by only about 3% over 12 to 24, so the
        sizing rule may always end at 24, the slowest window.

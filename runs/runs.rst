@@ -129,3 +129,13 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers, DRC pass
      - 1,007,100 (sign-off, all standard cells)
      - ``r11_full_pass.rst``
+   * - R12
+     - d8300d2 (ECO on R11's route, scratch copy)
+     - ECO, GDS, sign-off
+     - met (sign-off), +0.638 (flow)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0 router markers
+     - 1,000,277 (own script)
+     - ``r12_eco.rst``
