@@ -34,9 +34,13 @@ were removed. Still open, with their rows renewed::
         u_lane0.g_bank[2].u_gate_capture.enable_reg/CLK; 8 of 7046 pins over
 
 The clock pin's slew rose from 199 ps (R11). The own clock slew check reads the
-same pin as the worst at the fast corner (0.341 ns), while the slow corner's
-worst is the root buffer, which points at a wire or an antenna diode on that
-leaf net after the second route. This has not been checked yet.
+same pin as the worst at the fast corner (0.341 ns). A look at the database
+afterwards showed why: the register ``u_lane0.g_bank[2].u_gate_capture.enable_reg``
+at (1,189, 163) um hangs on a trunk net of the tree, ``clknet_5_17_0_clk_regs``,
+whose buffer stands at (862, 499) um and which otherwise feeds five leaf
+buffers and one register. The tree builder clustered it there, and the
+second route gave that wire a longer path. A buffer beside such a far sink,
+inserted after the tree is built, is the fix to try.
 
 Own checks on this database: scan shift, clock slew (worst 0.434 ns slow,
 0.341 ns fast), hold-buffer area (2.78%) and utilization pass, and each fault
