@@ -23,8 +23,16 @@ router markers and 0 antenna nets.
 Sign-off on this database (``signoff run signoff/ssm.toml -D flow=COPY``)
 ----------------------------------------------------------------------------
 
-Slack passes in both modes at every corner, so its two pending rows from R11
-were removed. Still open, with their rows renewed::
+The run took 61 minutes and ended::
+
+   SIGNOFF FAIL ssm (not signed off): 27 passed; failed: slack, record;
+   open: clocks, electrical; not applicable: frozen, levels, faults
+
+Slack passes in both modes at every corner (setup +0.389 ns at the slow
+corner); it failed only because its two pending rows from R11 were still
+listed, and they were removed. Record failed because setup slack moved from
+R11's recorded -0.023 ns. DRC (density not checked), LVS, gatesim, power and
+IR passed again. Still open, with their rows renewed::
 
    fail slew/func/slow_1p08V_125C: 13 pins over; worst
         u_lane1.g_bank[1].u_port.read_address[0]_reg/SCD 1.67 ns (at most 1)
