@@ -9,10 +9,10 @@ ssm,core_area_um2,2.50071e+06
 ssm,die_area_um2,2.57111e+06
 ssm,excepted_endpoints,0
 ssm,exceptions,1
-ssm,hold_slack_ns,-0.0375
+ssm,hold_slack_ns,0.011345
 ssm,period_ns,7.5
 ssm,power_mw,117.57
-ssm,setup_slack_ns,-0.022655
+ssm,setup_slack_ns,0.388988
 ssm,synth_cells,41434
 ssm,timed_endpoints,29078
 ssm,wire_length_um,3.05117e+06
