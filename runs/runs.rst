@@ -139,3 +139,13 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers
      - 1,000,277 (own script)
      - ``r12_eco.rst``
+   * - R13
+     - 9609f1a (make signoff)
+     - ECO, GDS, whole sign-off: SIGNOFF OPEN
+     - +0.389 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,012,600 (sign-off, all standard cells)
+     - ``r13_make_signoff.rst``
