@@ -22,7 +22,7 @@ endif
 export SSM_RTL = $(RTL)
 export SSM_INCLUDES = $(INCLUDES)
 
-COMMON := flow/common.tcl flow/settings.tcl
+COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/rc.tcl flow/clock_tree.tcl
 SDC := constraints/ssm.sdc constraints/ssm_func.sdc constraints/ssm_shift.sdc
 
 SYNTH_INPUTS := flow/synth.tcl flow/settings.tcl $(RTL)
@@ -30,29 +30,30 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl $(COMMON) $(SDC) $(FLOW)/synth.v
 PDN_INPUTS := flow/pdn.tcl $(COMMON) $(FLOW)/2_floorplan.odb
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(FLOW)/3_pdn.odb
 CTS_INPUTS := flow/cts.tcl $(COMMON) $(SDC) $(FLOW)/4_place.odb
-ROUTE_INPUTS := flow/route.tcl $(COMMON) $(SDC) $(FLOW)/5_cts.odb
-ECO_INPUTS := flow/eco.tcl $(COMMON) $(SDC) $(FLOW)/6_route.odb
+ROUTE_INPUTS := flow/route.tcl flow/routing.tcl $(COMMON) $(SDC) $(FLOW)/5_cts.odb
+ECO_INPUTS := flow/eco.tcl flow/routing.tcl $(COMMON) $(SDC) $(FLOW)/6_route.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def
 
 OPENROAD := openroad -no_init -exit
 
 # A stage runs again only when the content of its inputs changes: the sha256 of
 # its input files is kept beside its output and compared.
-#   $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+# A missing input file stops the stage.
+#   $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,FOLDER])
 define stage
-	@mkdir -p $(FLOW)/reports $(LOGS)
-	@sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(3) ] && [ "$$(cat $(FLOW)/$(1).sha256 2>/dev/null)" = "$$sum" ]; then \
+	@mkdir -p $(or $(5),$(FLOW))/reports $(or $(5),$(FLOW))/logs
+	@sum=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1) || { echo "$(1): an input is missing"; exit 1; }; \
+	if [ -f $(3) ] && [ "$$(cat $(or $(5),$(FLOW))/$(1).sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(3)"; \
 	else \
-	  rm -f $(FLOW)/$(1).sha256; \
-	  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	  rm -f $(or $(5),$(FLOW))/$(1).sha256; \
+	  echo "$(1): running, log in $(or $(5),$(FLOW))/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  if $(4) > $(LOGS)/$(1).log 2>&1; then \
-	    echo "$$sum" > $(FLOW)/$(1).sha256; \
+	  if $(4) > $(or $(5),$(FLOW))/logs/$(1).log 2>&1; then \
+	    echo "$$sum" > $(or $(5),$(FLOW))/$(1).sha256; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    tail -n 30 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; \
+	    tail -n 30 $(or $(5),$(FLOW))/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
 	  fi; \
 	fi
 endef
@@ -112,3 +113,4 @@ clean-flow:
 	rm -rf $(FLOW)
 include mk/checks.mk
 include mk/signoff.mk
+include mk/revb.mk

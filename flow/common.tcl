@@ -1,24 +1,38 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
+source flow/clock_tree.tcl
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 
-proc read_libraries {} {
+proc read_libraries {corners} {
   global corner_libs
-  define_corners {*}[dict keys $corner_libs]
-  dict for {corner libs} $corner_libs {
-    foreach lib $libs {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }
 }
 
-proc load_stage {db} {
-  global flow_dont_use rc_script
+proc load_stage {db {corners ""}} {
+  global flow_dont_use rc_script flow_corners
+  if {$corners eq ""} {
+    set corners $flow_corners
+  }
   read_db $db
-  read_libraries
+  read_libraries $corners
   source $rc_script
   set_dont_use $flow_dont_use
+}
+
+# Extraction as sign-off does it: one nominal extraction, scaled by corner.
+proc extract_corners {spef corners} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_corner_parasitics $spef $corners
 }
 
 # A name in the SDC that matches nothing only warns in OpenSTA; here it stops the stage.

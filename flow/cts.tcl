@@ -1,6 +1,6 @@
 set stage cts
 source flow/common.tcl
-load_stage $results/4_place.odb
+load_stage $results/4_place.odb $repair_corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -51,8 +51,87 @@ foreach inst [$block getInsts] {
   $root setLocation {*}[$inst getLocation]
   incr moved_roots
 }
-detailed_placement
 puts "$moved_roots gated branch roots moved beside their gates"
+
+# FAR SINKS
+# A register or clock gate farther than the reach from the pin that drives its
+# clock gets a leaf buffer beside it. Far sinks of one net within a cluster's
+# diameter share a buffer.
+proc far_sink_groups {net} {
+  global clock_sink_reach cts_cluster_diameter cts_cluster_size cts_buffers
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] in $cts_buffers} continue
+    lassign [pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_sink_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  while {[llength $far]} {
+    set far [lassign $far seed]
+    lassign $seed seed_iterm seed_x seed_y
+    set group [list $seed]
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {[llength $group] < $cts_cluster_size && abs($x - $seed_x) + abs($y - $seed_y) <= $cts_cluster_diameter} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc pin_location {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaf_buffers 0
+set far_sinks 0
+foreach net [clock_tree_nets] {
+  foreach group [far_sink_groups $net] {
+    incr leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$leaf_buffers]
+    set leaf_net [odb::dbNet_create $block clock_leaf_$leaf_buffers]
+    $leaf_net setSigType CLOCK
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $leaf_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr far_sinks
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+  }
+}
+detailed_placement
+global_connect
+puts "$far_sinks far clock sinks on $leaf_buffers leaf buffers"
 step clock_tree
 
 set ::clock_tree_built 1
@@ -105,12 +184,6 @@ proc clock_arrival {pin corner} {
 proc register_mean {corner} {
   lassign [::clock_arrival::measure clk] name pins means
   return [expr {[dict get $means $corner] * 1e9}]
-}
-
-proc pin_location {iterm} {
-  global dbu
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 # SRAM BRANCHES
@@ -250,6 +323,7 @@ foreach pin $clock_pins {
     set clock_slew_pin [get_full_name $pin]
   }
 }
+lassign [register_clock_slew typ $clock_pin_slew_typ] typ_slew typ_slew_pin typ_slew_over
 set clock_fanout 0
 dict for {net fanout} $fanouts {
   set clock_fanout [expr {max($clock_fanout, $fanout)}]
@@ -289,6 +363,9 @@ set findings [design_findings $reports/cts]
 if {$clock_slew > 0.6} {
   lappend findings "clock pin $clock_slew_pin has a slew of $clock_slew ns"
 }
+if {$typ_slew_over} {
+  lappend findings "$typ_slew_over register clock pins over $clock_pin_slew_typ ns at the typical corner, worst $typ_slew_pin"
+}
 if {$clock_fanout > $cts_cluster_size} {
   lappend findings "a clock net drives $clock_fanout pins"
 }
@@ -310,6 +387,8 @@ foreach corner {slow fast} {
 }
 puts $summary [format "tree_buffers        %d" $tree_buffers]
 puts $summary [format "clock_slew_max_ns   %.3f (%s)" $clock_slew $clock_slew_pin]
+puts $summary [format "clock_pin_slew_typ_ns %.3f (%s)" $typ_slew $typ_slew_pin]
+puts $summary [format "far_clock_sinks     %d on %d leaf buffers" $far_sinks $leaf_buffers]
 puts $summary [format "clock_fanout_max    %d" $clock_fanout]
 puts $summary [format "hold_buffers        %d" $hold_buffers]
 puts $summary [format "hold_buffer_area_um2 %.0f" $hold_area]

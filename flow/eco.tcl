@@ -1,6 +1,7 @@
 set stage eco
 source flow/common.tcl
-load_stage $results/6_route.odb
+source flow/routing.tcl
+load_stage $results/6_route.odb $repair_corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -13,27 +14,20 @@ foreach {layer adjustment} $route_layer_adjustments {
 step constraints
 
 # EXTRACTED PARASITICS
-# One extraction serves both corners. Its slack was within the hold margin of
-# the sign-off figures on this design.
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/6_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_eco_before.spef
-}
+extract_corners $results/6_eco_before.spef $repair_corners
 set before [dict create]
 foreach corner {slow fast} {
   dict set before setup_$corner [sta::worst_slack -max -scene $corner]
   dict set before hold_$corner [sta::worst_slack -min -scene $corner]
 }
+dict set before slew [sta::max_slew_violation_count]
 step extraction
 
 # REPAIR
 # Cells already in place are locked, so that only new and resized cells move.
 # scan_en is free, as in the earlier repairs, so that shift paths count too.
-# Sign-off times the slow corner with 12% more capacitance than this
-# extraction, hence the slew and capacitance margins.
+# Every signal net is routed again below, and the margins cover the change
+# between the two routes.
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
@@ -42,7 +36,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -62,6 +56,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
   incr changed_insts
 }
+puts "$changed_insts cells new, resized or moved"
 
 # ROUTE AGAIN
 # The router cannot read back its own off-grid jogs at SRAM pins and ports
@@ -76,8 +71,10 @@ foreach net [$block getNets] {
   }
   $net clearGuides
 }
-puts "$changed_insts cells new, resized or moved"
-global_route -congestion_report_file $reports/eco_congestion.rpt -verbose
+set overflow [global_route_overflow $reports/eco_congestion.rpt]
+if {$overflow > 0} {
+  fail "global route overflow $overflow, congestion in $reports/eco_congestion.rpt"
+}
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 global_connect
 step global_route
@@ -85,24 +82,7 @@ step global_route
 # DETAILED ROUTE
 filler_placement $filler_cells
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-step detailed_route
-
-foreach round {1 2} {
-  if {![check_antennas]} break
-  remove_fillers
-  set repaired [repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin]
-  filler_placement $filler_cells
-  global_connect
-  if {!$repaired} break
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  step antenna_round_$round
-}
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
-}
+lassign [detailed_route_with_antennas $reports/eco_drc.rpt $reports/eco_antennas.txt] markers antenna_nets
 
 write_db $results/6_eco.odb
 write_db $results/final.odb
@@ -111,17 +91,34 @@ write_verilog $results/final.v
 step write
 
 # TIMING AFTER EXTRACTION
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/final.spef
-}
+extract_corners $results/final.spef $repair_corners
 set_case_analysis 0 [get_ports scan_en]
 set timing $reports/eco_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $timing
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+# Hold slack by endpoint, counted against revision B's 20 ps of extra uncertainty
+set hold_counts [dict create]
+foreach corner {slow fast} {
+  foreach bound {0.000 0.020 0.060} {
+    dict set hold_counts $corner $bound 0
+  }
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.060] {
+    set slack [expr {[$path_end slack] * 1e9}]
+    foreach bound {0.000 0.020 0.060} {
+      if {$slack < $bound} {
+        dict incr hold_counts $corner $bound
+      }
+    }
+  }
+}
+
 set findings [design_findings $reports/eco]
+lassign [register_clock_slew typ $clock_pin_slew_typ] typ_slew typ_slew_pin typ_slew_over
+if {$typ_slew_over} {
+  lappend findings "$typ_slew_over register clock pins over $clock_pin_slew_typ ns at the typical corner, worst $typ_slew_pin"
+}
 step checks
 
 # SUMMARY
@@ -133,10 +130,16 @@ foreach corner {slow fast} {
   puts $summary [format "setup_tns_%s_ns   %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
   puts $summary [format "hold_tns_%s_ns    %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
 }
+dict for {corner counts} $hold_counts {
+  dict for {bound count} $counts {
+    puts $summary [format "hold_endpoints_%s_under_%s_ns %d" $corner $bound $count]
+  }
+}
 puts $summary [format "router_markers      %d" $markers]
 puts $summary [format "antenna_nets        %d" $antenna_nets]
-puts $summary [format "max_slew_violations %d" [sta::max_slew_violation_count]]
+puts $summary [format "max_slew_violations %d (before %d)" [sta::max_slew_violation_count] [dict get $before slew]]
 puts $summary [format "max_cap_violations  %d" [sta::max_capacitance_violation_count]]
+puts $summary [format "clock_pin_slew_typ_ns %.3f (%s)" $typ_slew $typ_slew_pin]
 foreach finding $findings {
   puts $summary "FINDING $finding"
 }

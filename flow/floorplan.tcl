@@ -7,7 +7,7 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_libraries
+read_libraries $flow_corners
 read_verilog $results/synth.v
 link_design ssm
 read_constraints $flow_sdc

@@ -1,6 +1,7 @@
 set stage route
 source flow/common.tcl
-load_stage $results/5_cts.odb
+source flow/routing.tcl
+load_stage $results/5_cts.odb $repair_corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -64,16 +65,7 @@ step sram_diodes
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-utl::teeStringBegin
-global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
-set log [utl::teeStringEnd]
-set overflow ""
-foreach {line horizontal vertical total} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log] {
-  set overflow $total
-}
-if {$overflow eq ""} {
-  fail "no congestion report in the global route's log"
-}
+set overflow [global_route_overflow $reports/route_congestion.rpt -allow_congestion]
 set summary [open $reports/route_global.txt w]
 puts $summary [format "overflow            %d" $overflow]
 close $summary
@@ -93,24 +85,14 @@ if {$overflow > 0} {
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 set cells_before_repair [llength [$block getInsts]]
-# Sign-off's slow corner has 12% more capacitance than the flow's extraction,
-# hence the margins.
+# Global-route estimates miss detours, hence the margins.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
 global_route -start_incremental
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -verbose
-set log [utl::teeStringEnd]
-set overflow ""
-foreach {line horizontal vertical total} [regexp -all -inline -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log] {
-  set overflow $total
-}
-if {$overflow eq ""} {
-  fail "no congestion report in the incremental global route's log"
-}
+set overflow [global_route_overflow $reports/route_congestion_repair.rpt -end_incremental]
 if {$overflow > 0} {
   write_db $results/6_1_global_route_failed.odb
   fail "global route overflow $overflow after repair, congestion in $reports/route_congestion_repair.rpt"
@@ -151,44 +133,14 @@ write_db $results/6_1_global_route.odb
 step fill
 
 # DETAILED ROUTE
-set route_arguments [list -output_drc $reports/route_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
-step detailed_route
-
-# Diodes added after detailed routing need room, so the fill is taken out
-# around the repair, and another pass of the router.
-foreach round {1 2} {
-  if {![check_antennas]} break
-  remove_fillers
-  set repaired [repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin]
-  filler_placement $filler_cells
-  global_connect
-  if {!$repaired} break
-  detailed_route {*}$route_arguments
-  step antenna_round_$round
-}
-set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
-
-# Empty markers file means a clean route.
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]
-}
+lassign [detailed_route_with_antennas $reports/route_drc.rpt $reports/route_antennas.txt] markers antenna_nets
 
 write_db $results/6_route.odb
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
 step write
 
 # TIMING AFTER EXTRACTION
 # Extraction drops the router's patches, so it comes after the database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $results/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/final.spef
-}
+extract_corners $results/6_route.spef $repair_corners
 set timing $reports/route_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $timing
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 >> $timing

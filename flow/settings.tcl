@@ -4,12 +4,20 @@ set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters {string cat $kit/sg13g2_sram/lef/$master.lef}]
+# Standard cells are timed with the platform's Liberty, as sign-off times them.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_libs [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib}]] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  typ [list $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib}]] \
+  fast [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     {*}[lmap master $macro_masters {string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib}]]]
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set flow_corners {slow fast}
+# The typical corner adds the SRAM's tighter input slew limit and the clock pin slew limit.
+set repair_corners {slow typ fast}
+set rc_script flow/rc.tcl
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # DIRECTORIES
 set results build/flow
@@ -79,6 +87,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60         ;# um
 set cts_buffer_distance 100         ;# um, between buffers on the trunk
+# The tree builder hangs some registers straight on trunk nets. One 650 um from its
+# buffer read 360 ps at the typical corner (R12), against sign-off's 150 ps, and
+# the wire's part falls with the square of the length.
+set clock_sink_reach 200            ;# um, driver to sink, beyond which a leaf buffer is added
+set clock_leaf_buffer sg13g2_buf_4
+set clock_pin_slew_typ 0.150        ;# ns, register clock pins at the typical corner
 set sram_clock_pin A_CLK
 set sram_clock_buffer sg13g2_buf_8
 # The SRAM clock runs ahead of the registers' mean by enough that a register wired straight
@@ -95,3 +109,15 @@ set diode_cell sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_iterations 5
 set antenna_ratio_margin 30
+
+# ECO
+# Every signal net is routed again after the ECO's repair, so the repair keeps a
+# margin over the extraction it reads.
+set eco_slew_margin 20              ;# percent
+set eco_cap_margin 10               ;# percent
+
+# REVISION B
+# Only the nets that the ECO touches are routed again, so the margins are small.
+set revb_func_sdc constraints/ssm_revb_func.sdc
+set revb_slew_margin 10             ;# percent
+set revb_hold_margin 0.02           ;# ns, over the SDC's 60 ps

@@ -1,4 +1,6 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
+source flow/clock_tree.tcl
 
 proc fail {message} {
   global check
@@ -17,13 +19,16 @@ proc input {name {default ""}} {
   return $default
 }
 
+# Revision B's constraints add its hold uncertainty and transition limit.
 proc mode_sdc {mode} {
   global flow_sdc shift_sdc
-  switch $mode {
-    func { return $flow_sdc }
-    shift { return $shift_sdc }
+  if {$mode ni {func shift}} {
+    fail "no mode $mode, only func and shift"
   }
-  fail "no mode $mode, only func and shift"
+  if {[input CHECK_REVISION a] eq "b"} {
+    return constraints/ssm_revb_$mode.sdc
+  }
+  return [dict get [list func $flow_sdc shift $shift_sdc] $mode]
 }
 
 proc load_layout {db} {
@@ -67,7 +72,7 @@ proc read_parasitics {spef} {
   }
   foreach corner [dict keys $corner_libs] {
     utl::teeStringBegin
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
     set log [utl::teeStringEnd]
     if {[regexp -line {^.*(WARNING|ERROR).*$} $log complaint]} {
       fail "$spef: $complaint"
@@ -88,18 +93,6 @@ proc constraint_lines {pattern} {
   return $lines
 }
 
-proc scene_slew {pin scene} {
-  set vertex [lindex [$pin vertices] 0]
-  if {$vertex eq ""} {
-    fail "no timing vertex at [get_full_name $pin]"
-  }
-  set worst 0.0
-  foreach edge {rise fall} {
-    set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 6])}]
-  }
-  return $worst
-}
-
 proc physical_only {master} {
   return [expr {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }
@@ -107,4 +100,28 @@ proc physical_only {master} {
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Each chain is followed from its scan input through buffers to the next scan
+# data pin, and so on to its scan output.
+proc next_links {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      lappend found {*}[next_links [$output getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
 }
