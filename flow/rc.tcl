@@ -1,6 +1,6 @@
 # LAYER RC
 # Capacitance per layer is fitted to the nominal extraction of the routed block
-# (run R14, least squares over 25,477 routed nets), because the platform's values
+# (run R15, least squares over 25,477 routed nets), because the platform's values
 # put Metal5 at half its extracted capacitance and long nets there were under-repaired.
 # Resistance, vias included, is the platform's, which matched the extraction
 # within 15% at global route. Each corner scales capacitance as sign-off's parasitic corners do.
