@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: bench function early xcheck xcheck-fault picture revb-probe power-sources signoff ci
+.PHONY: bench function early xcheck xcheck-fault revb-probe power-sources signoff ci
 
 # FUNCTION
 bench:
@@ -29,14 +29,6 @@ early: place
 revb-probe: place
 	-signoff run tests/cases/revb_uncertainty_probe.toml --early $(FLOW)/4_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/revb_probe
 	python3 -c 'import json, sys; items = json.load(open("$(SIGNOFF_OUT)/revb_probe/report.json"))["checks"]["sdc"]["items"]; sys.exit(0 if any(i["name"] == "uncertainty/func" and i["status"] == "fail" for i in items) else 1)'
-
-# LAYOUT PICTURE
-picture: place
-	@mkdir -p build/picture
-	echo "read_db $(FLOW)/4_place.odb" > build/picture/write_def.tcl
-	echo "write_def build/picture/4_place.def" >> build/picture/write_def.tcl
-	$(OPENROAD) build/picture/write_def.tcl > build/picture/write_def.log
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/4_place.def build/picture/layout.png
 
 # IR-DROP FEED POINTS
 # The committed signoff/ssm.power.toml must equal this one (sign-off's rebuilt check).
