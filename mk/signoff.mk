@@ -5,6 +5,7 @@ OWN_DB ?= $(FLOW)/final.odb
 OWN_SPEF ?= $(FLOW)/final.spef
 OWN_NETLIST ?= $(FLOW)/final.v
 OWN_START_DB ?= $(FLOW)/2_floorplan.odb
+OWN_GDS ?= $(FLOW)/final.gds
 OWN_THREADS ?= 3
 OWN_TIMEOUT ?= 1800
 SCAN_CHAIN_REPORT ?= $(FLOW)/reports/scan_chains.txt
@@ -12,8 +13,8 @@ TREE_REPORT ?= $(FLOW)/reports/cts.txt
 LATER_REPAIR_REPORTS ?= $(FLOW)/reports/route.txt repair_cells_global $(FLOW)/reports/eco.txt changed_cells
 FLOORPLAN_REPORT ?= $(FLOW)/reports/floorplan.txt
 
-OWN_CHECKS := scan-shift clock-slew hold-area utilization revb-count
-OWN_FAULTS := scan-shift-fault clock-slew-fault hold-area-fault utilization-fault
+OWN_CHECKS := scan-shift clock-slew hold-area utilization revb-count tm2-empty
+OWN_FAULTS := scan-shift-fault clock-slew-fault hold-area-fault utilization-fault tm2-empty-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -103,6 +104,20 @@ utilization-fault:
 	$(call expect_failure,$@,$(OWN)/fault/utilization.log,^FAIL utilization: 5[7-9]\.,\
 	  $(call own_openroad,scripts/utilization.tcl,$(OWN)/fault/utilization.log,\
 	    START_DB=$(OWN)/fault/planted_start.odb CHECK_OUT=$(OWN)/fault))
+
+# NOTHING ON TOPMETAL2
+# TopMetal2 is the chip's, so the block's GDS must hold no shape on it.
+tm2-empty:
+	@mkdir -p $(OWN)
+	@timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/tm2_empty.py $(OWN_GDS) > $(OWN)/tm2_empty.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(OWN)/tm2_empty.log || { tail -n 5 $(OWN)/tm2_empty.log; status=1; }; exit $$status
+
+# One 10 x 200 um strap planted in the top cell must fail the check.
+tm2-empty-fault:
+	@mkdir -p $(OWN)/fault
+	$(PYTHON_EXE) tests/tm2_planted.py $(OWN_GDS) $(OWN)/fault/tm2_planted.gds > $(OWN)/fault/tm2_planted.log 2>&1
+	$(call expect_failure,$@,$(OWN)/fault/tm2_empty.log,^FAIL tm2-empty: TopMetal2 .* holds 1 shape in,\
+	  timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/tm2_empty.py $(OWN)/fault/tm2_planted.gds > $(OWN)/fault/tm2_empty.log 2>&1)
 
 # REVISION B COUNT
 # Reports only: the target fails when a run breaks, never on the count.
