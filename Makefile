@@ -114,3 +114,4 @@ clean-flow:
 include mk/checks.mk
 include mk/signoff.mk
 include mk/revb.mk
+include mk/pictures.mk
