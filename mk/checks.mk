@@ -40,7 +40,7 @@ power-sources: pdn
 # build/own; make fails when either fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds power-sources
+signoff: gds power-sources picture
 	@mkdir -p build/own
 	@status=0; \
 	$(MAKE) own-checks > build/own/make_own_checks.log 2>&1 & own=$$!; \
