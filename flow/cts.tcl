@@ -34,6 +34,26 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set tree_buffers [expr {[llength [$block getInsts]] - $cells_before_tree}]
 
+# ROOT BUFFER AT THE PORT
+# The tree builder puts its root buffer at the centre of the sinks, about 900 um
+# from the clock pin, and the port's driver then sees that whole wire (0.606 ns
+# at the slow corner). A buffer beside the pin drives it instead.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set trunk_net [odb::dbNet_create $block clock_port_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clock_port_buffer]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm X] connect $trunk_net
+set pin_box [$clock_port getBBox]
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [$pin_box yMin]
+$port_buffer setPlacementStatus PLACED
+
 # GATED BRANCH ROOTS
 # The clock gate has drive strength 1, and the tree builder puts the first
 # buffer of a gated branch at the centre of its sinks, up to a few hundred um

@@ -14,7 +14,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 step constraints
 
 # EXTRACTED PARASITICS
+# Nets that repair changes are estimated as at placement. With only a SPEF
+# read, the resizer gives a changed net no wire at all (EST-0027), and a
+# sg13g2_buf_1 was then left driving 700 um (R15).
 extract_corners $results/6_eco_before.spef $repair_corners
+est::set_parasitics_src placement
 set before [dict create]
 foreach corner {slow fast} {
   dict set before setup_$corner [sta::worst_slack -max -scene $corner]
@@ -108,7 +112,7 @@ foreach corner {slow fast} {
     set slack [expr {[$path_end slack] * 1e9}]
     foreach bound {0.000 0.020 0.060} {
       if {$slack < $bound} {
-        dict incr hold_counts $corner $bound
+        dict set hold_counts $corner $bound [expr {[dict get $hold_counts $corner $bound] + 1}]
       }
     }
   }

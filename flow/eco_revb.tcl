@@ -18,7 +18,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 step constraints
 
 # EXTRACTED PARASITICS
+# Nets that repair changes are estimated as at placement. With only a SPEF
+# read, the resizer gives a changed net no wire at all (EST-0027), and a
+# sg13g2_buf_1 was then left driving 700 um (R15).
 extract_corners $revb_results/start.spef $repair_corners
+est::set_parasitics_src placement
 set before [dict create]
 foreach corner {slow fast} {
   dict set before setup_$corner [sta::worst_slack -max -scene $corner]
@@ -28,27 +32,19 @@ dict set before slew [sta::max_slew_violation_count]
 step extraction
 
 # FROZEN OBJECTS
-# The clock tree, the SRAMs, the ports, the grid and the scan enable stay as
-# revision A built them. Every placed cell is locked, so that only new and
-# resized cells move.
+# The clock tree's nets and the scan enable are held, and repair leaves clock
+# cells alone. The SRAMs are placed firm and the grid is special wiring. Every placed cell is
+# locked, so that only new and resized cells move.
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set_dont_touch [get_cells [$inst getName]]
-    continue
-  }
   if {[$master getType] ne "CORE"} continue
   dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
 }
 set frozen_nets 0
+# Only the nets are held: a held clock gate would also refuse a buffer on its enable.
 foreach net [list {*}[clock_tree_nets] [$block findNet scan_en]] {
   set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
-    }
-  }
   incr frozen_nets
 }
 puts "$frozen_nets clock and scan enable nets held"

@@ -39,8 +39,10 @@ Slew in ns at the slow corner. Three things were off:
   nets of at least 20 um) gives 0.133, 0.162, 0.144 and 0.177 fF/um for
   Metal2 to Metal5. Global-route estimates of nets over 0.1 pF were 1.5
   times short of the extraction.
-- The ECO's repair judged its new buffers' nets by those estimates, so a
-  ``buf_1`` was found good enough for a 700 um net.
+- The ECO's repair read only the SPEF, so the resizer had no estimate for
+  the nets that it changed and gave them no wire at all (EST-0027, "no
+  estimated parasitics, using wire load models"). A ``buf_1`` was then found
+  good enough for a 700 um net.
 
 The ECO stage also did not count its remaining slew violations as findings:
 its own report listed six, and the stage passed.
@@ -54,6 +56,13 @@ Fix
   Resistance stays the platform's, which already matched within 15%.
 - Every flow extraction is written once and read per corner with sign-off's
   capacitance scale (``flow/parasitics.tcl``).
+- After reading the SPEF, the ECO stages set the estimator's source to
+  placement (``est::set_parasitics_src``), so that the nets which repair
+  changes get a calibrated estimate while the others keep their extraction.
+  On R12's database with the SPEF scaled to the slow corner, ``repair_design``
+  without margins then mended 13 of the 14 pins over their limit with 6
+  buffers and 4 resizes; the one left was an SRAM address pin at 0.62 ns
+  against 0.595.
 - The flow times standard cells with the platform's Liberty, which sign-off
   reads, not the kit's newer copy (eleven cells differ in their tables).
 - The typical corner is loaded from the tree stage on, so that repair sees
