@@ -57,7 +57,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan pdn place cts route eco gds check-floorplan check-floorplan-fault clean-flow
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,yosys -c flow/synth.tcl)
@@ -85,14 +85,6 @@ eco: route
 gds: eco
 	$(call stage,gds,$(GDS_INPUTS),$(FLOW)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$(FLOW)/final.gds)
 
-# HAND-OFF VIEWS
-# One session for each corner's timing view.
-views: gds
-	@mkdir -p build/views $(LOGS)
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(LOGS)/views_fast.log 2>&1
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(LOGS)/views_slow.log 2>&1
-	ls -l build/views
-
 # FLOORPLAN CHECKS
 check-floorplan: place
 	FLOORPLAN_DB=$(FLOW)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -110,5 +102,6 @@ check-floorplan-fault: place
 
 clean-flow:
 	rm -rf $(FLOW)
+include mk/views.mk
 include mk/checks.mk
 include mk/signoff.mk

@@ -25,7 +25,11 @@ set_max_transition 0.6 -clock_path [get_clocks clk]
 set_max_fanout 8 [current_design]
 
 # PORT ELECTRICALS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing model sessions set ideal_port_drive, because a driving cell here would be
+# counted into every arc of the model. Every other reader leaves it unset.
+if {![info exists ::ideal_port_drive] || !$::ideal_port_drive} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.030 [all_inputs]
 set_load 0.030 [all_outputs]
 
