@@ -12,10 +12,10 @@ TREE_REPORT ?= $(FLOW)/reports/cts.txt
 LATER_REPAIR_REPORTS ?= $(FLOW)/reports/route.txt repair_cells_global $(FLOW)/reports/eco.txt changed_cells
 FLOORPLAN_REPORT ?= $(FLOW)/reports/floorplan.txt
 
-OWN_CHECKS := scan-shift clock-slew hold-area utilization revb-count
-OWN_FAULTS := scan-shift-fault clock-slew-fault hold-area-fault utilization-fault
+OWN_CHECKS := scan-shift clock-slew hold-area utilization revb-count check-views
+OWN_FAULTS := scan-shift-fault clock-slew-fault hold-area-fault utilization-fault check-views-fault
 
-.PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
+.PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS) check-views-revb
 
 # Runs an OpenROAD script with a time limit.
 #   $(call own_openroad,SCRIPT,LOG,ENVIRONMENT)
@@ -116,6 +116,30 @@ revb-count:
 	  grep '^INFO [a-z]* [a-z]*:' $(OWN)/revb_$$mode.log; \
 	done
 	python3 scripts/revb_summary.py $(OWN)/revb_count.txt $(OWN)/revb_func.txt $(OWN)/revb_shift.txt
+
+# HAND-OFF VIEWS
+# Every view is read back, and each corner's model is timed against the flat block.
+#   $(call check_views,VIEWS,RESULTS,FUNC_SDC SHIFT_SDC,OUT)
+check_views = PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_views.py --views $(1) --results $(2) --sdc $(3) \
+  --out $(4) --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT)
+
+check-views: views
+	$(call check_views,$(VIEWS)/reva,$(FLOW),ssm_func.sdc ssm_shift.sdc,$(OWN)/views_reva)
+
+check-views-revb: views-revb
+	$(call check_views,$(VIEWS)/revb,$(REVB_FLOW),$(notdir $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC)),$(OWN)/views_revb)
+
+# A slow model with one output's clock-to-output delays 5% longer must fail at
+# that port and nowhere else.
+check-views-fault: views
+	@rm -rf $(OWN)/fault/views
+	@mkdir -p $(OWN)/fault/views
+	@for file in $(filter-out %/ssm_slow.lib,$(reva_VIEWS)); do ln -s $(abspath $$file) $(OWN)/fault/views/; done
+	python3 tests/views_scaled_arc.py $(VIEWS)/reva/ssm_slow.lib $(OWN)/fault/views/ssm_slow.lib 'res0_data[3]' 1.05
+	$(call expect_failure,$@,$(OWN)/fault/check_views.log,^FAIL check-views timing slow: 2 port checks [a-z ]*: res0_data\[3\] setup: [^;]*; res0_data\[3\] hold:,\
+	  $(call check_views,$(OWN)/fault/views,$(FLOW),ssm_func.sdc ssm_shift.sdc,$(OWN)/fault/views_check) \
+	    > $(OWN)/fault/check_views.log 2>&1)
+	@grep -q '^PASS check-views timing fast' $(OWN)/fault/check_views.log || { echo "$@: the fast model failed too"; exit 1; }
 
 # ALL
 # Each target runs in turn, with its log in build/own/logs, and the table gives
