@@ -112,3 +112,4 @@ clean-flow:
 	rm -rf $(FLOW)
 include mk/checks.mk
 include mk/signoff.mk
+include mk/formal.mk

@@ -61,5 +61,6 @@ signoff: gds power-sources
 ci:
 	$(MAKE) function
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) formal formal-fault
 	$(MAKE) place check-floorplan check-floorplan-fault
 	$(MAKE) early

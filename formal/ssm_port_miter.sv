@@ -1,0 +1,246 @@
+// Table port against one of its mutants on a shared macro, each with its own capture and decoder.
+module ssm_port_miter #(
+  parameter int WIDTH = 32,                   // codeword bits
+  parameter int LIMIT = 192,                  // scrubbed words
+  parameter bit LEMMAS = 1'b1,                // internal properties that make the induction close
+  parameter int COVER = 0                     // 1 kept history, 2 extra capture
+) (
+  input logic             rst,
+  input logic             track_read,
+  input logic [7:0]       track_address,
+  input logic             config_read,
+  input logic             config_write,
+  input logic [7:0]       config_address,
+  input logic [WIDTH-1:0] config_data
+);
+
+  localparam int K = (WIDTH == 64) ? 57 : 26;
+
+  // CLOCK
+  logic clk;
+  logic rst_last;                             // registered reset at the previous edge
+
+  formal_clock u_clock (
+    .clk (clk)
+  );
+
+  always_ff @(posedge clk) begin
+    rst_last <= rst;
+  end
+
+  // ENVIRONMENT
+  // A configuration command takes the pipeline slot of its own clock, so it
+  // never meets a track read in a macro. A command whose table access would
+  // fall while the registered reset is high, or in the clock after it, is lost.
+  always_comb begin
+    assume (!(track_read && (config_read || config_write)));
+    assume (!(config_write && (rst || rst_last)));
+  end
+
+  // ORIGINAL
+  logic             original_write;
+  logic [7:0]       original_address;
+  logic [WIDTH-1:0] original_write_data;
+  logic             original_read_done;
+  logic             original_corrected;
+  logic             original_uncorrectable;
+  logic             original_dropped;
+  logic [WIDTH-1:0] original_word;
+  logic [WIDTH-1:0] original_fixed;
+  logic             original_single;
+  logic             original_double;
+
+  ssm_table_port #(
+    .WIDTH (WIDTH),
+    .LIMIT (LIMIT)
+  ) u_original (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (1'b0),
+    .track_read          (track_read),
+    .track_address       (track_address),
+    .config_read         (config_read),
+    .config_write        (config_write),
+    .config_address      (config_address),
+    .config_data         (config_data),
+    .check_single        (original_single),
+    .check_double        (original_double),
+    .check_corrected     (original_fixed),
+    .macro_write         (original_write),
+    .macro_address       (original_address),
+    .macro_write_data    (original_write_data),
+    .read_done           (original_read_done),
+    .corrected_event     (original_corrected),
+    .uncorrectable_event (original_uncorrectable),
+    .dropped_event       (original_dropped)
+  );
+
+  // MUTANT
+  logic             mutant_write;
+  logic [7:0]       mutant_address;
+  logic [WIDTH-1:0] mutant_write_data;
+  logic             mutant_read_done;
+  logic             mutant_corrected;
+  logic             mutant_uncorrectable;
+  logic             mutant_dropped;
+  logic [WIDTH-1:0] mutant_word;
+  logic [WIDTH-1:0] mutant_fixed;
+  logic             mutant_single;
+  logic             mutant_double;
+
+  ssm_table_port_mutant #(
+    .WIDTH (WIDTH),
+    .LIMIT (LIMIT)
+  ) u_mutant (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (1'b0),
+    .track_read          (track_read),
+    .track_address       (track_address),
+    .config_read         (config_read),
+    .config_write        (config_write),
+    .config_address      (config_address),
+    .config_data         (config_data),
+    .check_single        (mutant_single),
+    .check_double        (mutant_double),
+    .check_corrected     (mutant_fixed),
+    .macro_write         (mutant_write),
+    .macro_address       (mutant_address),
+    .macro_write_data    (mutant_write_data),
+    .read_done           (mutant_read_done),
+    .corrected_event     (mutant_corrected),
+    .uncorrectable_event (mutant_uncorrectable),
+    .dropped_event       (mutant_dropped)
+  );
+
+  // SHARED MACRO
+  // Only the original drives the macro. The mutant's pins are asserted equal
+  // to the original's in every clock, so up to the first difference the
+  // mutant reads exactly what its own macro would hold.
+  logic [WIDTH-1:0] read_data;
+
+  if (WIDTH == 64) begin : g_curvature
+    ssm_sram_256x64 u_table (
+      .clk        (clk),
+      .enable     (1'b1),
+      .write      (original_write),
+      .address    (original_address),
+      .write_data (original_write_data),
+      .read_data  (read_data)
+    );
+  end else begin : g_geometry
+    ssm_sram_256x32 u_table (
+      .clk        (clk),
+      .enable     (1'b1),
+      .write      (original_write),
+      .address    (original_address),
+      .write_data (original_write_data),
+      .read_data  (read_data)
+    );
+  end
+
+  // CAPTURE AND DECODE
+  logic clk_original_capture;
+  logic clk_mutant_capture;
+
+  ssm_clock_gate u_gate_original (
+    .clk       (clk),
+    .enable    (original_read_done),
+    .scan_en   (1'b0),
+    .gated_clk (clk_original_capture)
+  );
+
+  ssm_clock_gate u_gate_mutant (
+    .clk       (clk),
+    .enable    (mutant_read_done),
+    .scan_en   (1'b0),
+    .gated_clk (clk_mutant_capture)
+  );
+
+  always_ff @(posedge clk_original_capture) begin
+    original_word <= read_data;
+  end
+
+  always_ff @(posedge clk_mutant_capture) begin
+    mutant_word <= read_data;
+  end
+
+  ssm_secded_decode #(
+    .N (WIDTH),
+    .K (K)
+  ) u_original_decode (
+    .codeword     (original_word),
+    .data         (),
+    .corrected    (original_fixed),
+    .single_error (original_single),
+    .double_error (original_double)
+  );
+
+  ssm_secded_decode #(
+    .N (WIDTH),
+    .K (K)
+  ) u_mutant_decode (
+    .codeword     (mutant_word),
+    .data         (),
+    .corrected    (mutant_fixed),
+    .single_error (mutant_single),
+    .double_error (mutant_double)
+  );
+
+  // OUTPUTS
+  // Macro pins decide the table contents, the events feed the status
+  // counters, and the captured word carries every read into results, replies
+  // and the decoder flags.
+  always_comb begin
+    output_pins: assert (mutant_write == original_write && mutant_address == original_address
+                         && (!original_write || mutant_write_data == original_write_data));
+    output_events: assert (mutant_corrected == original_corrected
+                           && mutant_uncorrectable == original_uncorrectable
+                           && mutant_dropped == original_dropped);
+    output_word: assert (mutant_word == original_word);
+  end
+
+  // LEMMAS
+  // Every register but the write-back history and the read-done flag matches.
+  // The mutant's history holds the original's and at most the write-backs
+  // that the original's reset cleared. A queued word has even parity because
+  // it is the decoder's correction of a single error. While no read is
+  // pending, the captured word is the word that the macro holds.
+  if (LEMMAS) begin : g_lemmas
+    always_comb begin
+      assert (u_mutant.slot_valid == u_original.slot_valid);
+      assert (u_mutant.head == u_original.head);
+      assert (u_mutant.g_slot[0].address == u_original.g_slot[0].address);
+      assert (u_mutant.g_slot[1].address == u_original.g_slot[1].address);
+      assert (u_mutant.g_slot[0].data == u_original.g_slot[0].data);
+      assert (u_mutant.g_slot[1].data == u_original.g_slot[1].data);
+      assert (u_mutant.scrub_pointer == u_original.scrub_pointer);
+      assert (u_mutant.read_checked == u_original.read_checked);
+      assert (u_mutant.check_valid == u_original.check_valid);
+      assert (u_mutant.read_address == u_original.read_address);
+      assert (u_mutant.check_address == u_original.check_address);
+      assert (u_mutant.check_cancel == u_original.check_cancel);
+      assert (u_mutant.history_address == u_original.history_address);
+      assert ((u_original.history_valid & ~u_mutant.history_valid) == '0);
+      assert (!u_original.slot_valid[0] || ^u_original.g_slot[0].data == 1'b0);
+      assert (!u_original.slot_valid[1] || ^u_original.g_slot[1].data == 1'b0);
+      assert (original_read_done || original_word == read_data);
+    end
+  end
+
+  // COVERS
+  // The mutant's history matches a checked word that the original's reset
+  // cleared, or the mutant captures a word after a write-back.
+  if (COVER == 1) begin : g_history_cover
+    always_comb begin
+      history_kept: cover (u_original.check_valid && |(u_mutant.history_match & ~u_original.history_match));
+    end
+  end
+
+  if (COVER == 2) begin : g_capture_cover
+    always_comb begin
+      extra_capture: cover (mutant_read_done && !original_read_done && u_original.history_valid[0]);
+    end
+  end
+
+endmodule
