@@ -108,3 +108,4 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/revb.mk
 include mk/pictures.mk
+include mk/formal.mk

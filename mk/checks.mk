@@ -53,5 +53,6 @@ signoff: gds power-sources picture
 ci:
 	$(MAKE) function
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) formal formal-fault
 	$(MAKE) place check-floorplan check-floorplan-fault
 	$(MAKE) early
