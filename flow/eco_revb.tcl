@@ -109,7 +109,41 @@ step global_route
 
 filler_placement $filler_cells
 global_connect
-lassign [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt] markers antenna_nets
+set reroute touched
+utl::teeStringBegin
+set failed [catch {detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt} result]
+set log [utl::teeStringEnd]
+
+# ROUTE EVERY NET AGAIN
+# The router cannot read back its own off-grid jogs at SRAM pins and ports
+# (DRT-1010, as in R10). When it stops on them, every signal net is routed
+# again from a new global route, as revision A's ECO does.
+if {$failed} {
+  if {![regexp {DRT-1010} $log]} {
+    fail "detailed route: $result"
+  }
+  set reroute all
+  puts "detailed route stopped on [regexp -all {DRT-1010} $log] off-grid jogs (DRT-1010); routing every signal net again"
+  remove_fillers
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+  }
+  set overflow [global_route_overflow $reports/eco_revb_congestion_all.rpt]
+  if {$overflow > 0} {
+    fail "global route overflow $overflow, congestion in $reports/eco_revb_congestion_all.rpt"
+  }
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  filler_placement $filler_cells
+  global_connect
+  step global_route_all
+  set result [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt]
+}
+lassign $result markers antenna_nets
 
 write_db $revb_results/6_eco_revb.odb
 write_db $revb_results/final.odb
@@ -148,7 +182,7 @@ puts $summary [format "cells_resized       %d" $resized]
 puts $summary [format "cells_moved         %d" $moved]
 puts $summary [format "start_cells         %d" [dict size $start_cells]]
 puts $summary [format "changed_share_pct   %.2f" [expr {100.0 * [llength $changed_cells] / [dict size $start_cells]}]]
-puts $summary [format "nets_rerouted       %d" [dict size $touched]]
+puts $summary [format "nets_rerouted       %s" [expr {$reroute eq "all" ? "all signal nets" : [dict size $touched]}]]
 foreach corner {slow fast} {
   puts $summary [format "setup_wns_%s_ns   %.3f (before %.3f)" $corner [sta::worst_slack -max -scene $corner] [dict get $before setup_$corner]]
   puts $summary [format "hold_wns_%s_ns    %.3f (before %.3f)" $corner [sta::worst_slack -min -scene $corner] [dict get $before hold_$corner]]

@@ -44,7 +44,7 @@ revb-frozen-fault:
 	@echo "$@: the check failed on each changed database, as it should"
 
 # ALL
-REVB_CHECKS := scan-shift clock-slew hold-area tm2-empty
+REVB_CHECKS := scan-shift clock-slew hold-area tm2-empty check-views-revb
 REVB_FAULTS := scan-shift-fault clock-slew-fault
 
 own-checks-revb:
