@@ -67,25 +67,10 @@ puts "$changed_insts cells new, resized or moved"
 # (DRT-1010), and routing along the first route's guides stalled on 14
 # markers (run R10), so every signal net is routed again from a new global
 # route, as in the route stage.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  $net clearGuides
-}
-set overflow [global_route_overflow $reports/eco_congestion.rpt]
-if {$overflow > 0} {
-  fail "global route overflow $overflow, congestion in $reports/eco_congestion.rpt"
-}
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-global_connect
+route_all_again $reports/eco_congestion.rpt
 step global_route
 
 # DETAILED ROUTE
-filler_placement $filler_cells
-global_connect
 lassign [detailed_route_with_antennas $reports/eco_drc.rpt $reports/eco_antennas.txt] markers antenna_nets
 
 write_db $results/6_eco.odb

@@ -125,21 +125,7 @@ if {$failed} {
   set reroute all
   puts "detailed route stopped on [regexp -all {DRT-1010} $log] off-grid jogs (DRT-1010); routing every signal net again"
   remove_fillers
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $net clearGuides
-  }
-  set overflow [global_route_overflow $reports/eco_revb_congestion_all.rpt]
-  if {$overflow > 0} {
-    fail "global route overflow $overflow, congestion in $reports/eco_revb_congestion_all.rpt"
-  }
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  filler_placement $filler_cells
-  global_connect
+  route_all_again $reports/eco_revb_congestion_all.rpt
   step global_route_all
   set result [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt]
 }
