@@ -33,21 +33,18 @@ step extraction
 
 # FROZEN OBJECTS
 # The clock tree's nets and the scan enable are held, and repair leaves clock
-# cells alone. The SRAMs are placed firm and the grid is special wiring. Every placed cell is
-# locked, so that only new and resized cells move.
+# cells alone. The SRAMs are placed firm and the grid is special wiring.
+# Every placed cell is locked, so that only new and resized cells move.
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} continue
   dict set start_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
 }
-set frozen_nets 0
 # Only the nets are held: a held clock gate would also refuse a buffer on its enable.
-foreach net [list {*}[clock_tree_nets] [$block findNet scan_en]] {
-  set_dont_touch [get_nets [$net getName]]
-  incr frozen_nets
-}
-puts "$frozen_nets clock and scan enable nets held"
+set held_nets [get_nets [lmap net [list {*}[clock_tree_nets] [$block findNet scan_en]] {$net getName}]]
+set_dont_touch $held_nets
+puts "[llength $held_nets] clock and scan enable nets held"
 
 remove_fillers
 foreach inst [$block getInsts] {
@@ -69,6 +66,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Antenna repair may need a diode on a held net, so the hold ends with the repair.
+unset_dont_touch $held_nets
 step repair
 
 # TOUCHED NETS
