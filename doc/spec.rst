@@ -343,6 +343,36 @@ Clocking, scan and modes
   ``scan_out`` bit carries the last register of its chain and has no defined
   value.
 
+Clock tree
+----------
+
+The tree is built once, for both revisions, because revision B freezes it.
+It is therefore built to revision B's 0.6 ns transition at the slow corner
+from the start, with at most eight loads on any clock net (the kit's
+Liberty fanout limit holds on clocks too).
+
+* A ``sg13g2_buf_16`` beside the ``clk`` pin drives the trunk. Without it the
+  port's driver would see the wire to the tree's root at the centre of the
+  registers, about 900 um, and its slew at the root reached 0.606 ns.
+* Leaf clusters hold at most eight sinks within 60 um, and trunk buffers
+  stand at most 100 um apart.
+* The tree builder hangs some registers straight on trunk nets. A register
+  farther than 200 um from the pin that drives its clock gets a leaf buffer
+  beside it, shared by far sinks of that net within one cluster. One such
+  register 650 um from its buffer read 360 ps at the typical corner (R12),
+  against sign-off's 150 ps at register clock pins, and the wire's part of
+  the slew falls with the square of the length.
+* The first buffer behind each clock gate stands beside the gate, because
+  ``sg13g2_slgcp_1`` has drive strength 1.
+* The SRAM clocks are taken off the tree and given branches of their own,
+  0.35 ns ahead of the registers' mean arrival at the fast corner. A register
+  wired straight to an SRAM input (0.12 ns clock to output) then meets the
+  input's 0.41 ns hold time with revision B's 60 ps of uncertainty.
+
+The tree stage and the ECO stages stop when a register clock pin is over
+150 ps at the typical corner, and the own check ``clock-slew`` reads every
+tree pin at every corner in both modes against 0.6 ns.
+
 Size
 ----
 
@@ -421,3 +451,28 @@ Signals use Metal2 to Metal5, and nothing is drawn on TopMetal2. IR drop is
 judged with feed points where the chip's TopMetal2 straps would cross the
 TopMetal1 straps. We assume horizontal TopMetal2 straps with VDD and VSS each
 at a 150 um pitch, VDD 37.5 um and VSS 112.5 um above the die's south edge.
+
+Revision B
+----------
+
+Revision B raises the hold uncertainty from 40 to 60 ps and lowers the
+maximum transition on core nets from 1.0 to 0.6 ns. It is a timing ECO on
+revision A's signed-off routed database (``flow/eco_revb.tcl``), with setup
+still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
+``ssm_revb_shift.sdc``) add only those two values to revision A's.
+
+* The ECO repairs transition, then hold, then setup. Cells already placed
+  are locked, so that only new and resized cells move.
+* The SRAMs, the pins and pin order, the outline, the clock tree, the power
+  grid and the scan chains stay as revision A built them. Sign-off's
+  ``[frozen]`` table holds the ports, pins, outline, clock tree, logic and
+  TopMetal1, and the own check ``revb-frozen`` holds the Metal5 straps, the
+  SRAM places and the order of every scan chain.
+* At most 3% of the instances may be added, resized or moved, which
+  ``signoff/ssm_revb.toml`` holds as a goal.
+* The nets of changed cells are routed again. When the router stops on its
+  own off-grid jogs at SRAM pins and ports (DRT-1010), every signal net is
+  routed again from a new global route, as revision A's ECO does.
+* Sign-off's equivalence and RTL checks compare revision B's netlist with
+  revision A's RTL, which proves that the ECO changed no function.
+
