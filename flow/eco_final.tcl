@@ -1,0 +1,116 @@
+set stage eco_final
+source flow/common.tcl
+source flow/routing.tcl
+source flow/eco_routing.tcl
+load_stage $results/6_eco.odb $repair_corners
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+step constraints
+
+# EXTRACTED PARASITICS
+extract_corners $results/6_eco_final_before.spef $repair_corners
+est::set_parasitics_src placement
+set before [dict create]
+foreach corner {slow fast} {
+  dict set before setup_$corner [sta::worst_slack -max -scene $corner]
+  dict set before hold_$corner [sta::worst_slack -min -scene $corner]
+}
+dict set before slew [sta::max_slew_violation_count]
+step extraction
+
+# REPAIR
+# The ECO's second route moves the clock arrivals and some long nets a little,
+# and what that leaves is repaired here. Only the nets of changed cells are
+# routed again, so the rest of the layout keeps its extraction and the
+# margins can be small.
+set final_slew_margin 10            ;# percent
+set final_cap_margin 10             ;# percent
+set final_hold_margin 0.02          ;# ns
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $final_hold_margin
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+step repair
+
+# ROUTE THE CHANGED NETS
+set changed [changed_cells $placed]
+set nets [nets_of $changed]
+puts "[llength $changed] cells new, resized or moved, [llength $nets] nets to route again"
+route_nets_again $nets $reports/eco_final_congestion.rpt
+step global_route
+
+lassign [detailed_route_incremental $reports/eco_final] markers antenna_nets jog_nets
+step route_done
+
+write_db $results/6_eco_final.odb
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+step write
+
+# TIMING AFTER EXTRACTION
+extract_corners $results/final.spef $repair_corners
+set_case_analysis 0 [get_ports scan_en]
+set timing $reports/eco_final_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+set hold_counts [hold_histogram]
+set findings [design_findings $reports/eco_final]
+lassign [register_clock_slew typ $clock_pin_slew_typ] typ_slew typ_slew_pin typ_slew_over
+if {$typ_slew_over} {
+  lappend findings "$typ_slew_over register clock pins over $clock_pin_slew_typ ns at the typical corner, worst $typ_slew_pin"
+}
+step checks
+
+# SUMMARY
+set summary [open $reports/eco_final.txt w]
+puts $summary [format "changed_cells       %d" [llength $changed]]
+puts $summary [format "nets_rerouted       %d, and %d more for off-grid jogs" [llength $nets] $jog_nets]
+foreach corner {slow fast} {
+  puts $summary [format "setup_wns_%s_ns   %.3f (before %.3f)" $corner [sta::worst_slack -max -scene $corner] [dict get $before setup_$corner]]
+  puts $summary [format "hold_wns_%s_ns    %.3f (before %.3f)" $corner [sta::worst_slack -min -scene $corner] [dict get $before hold_$corner]]
+  puts $summary [format "setup_tns_%s_ns   %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $summary [format "hold_tns_%s_ns    %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
+}
+dict for {corner counts} $hold_counts {
+  dict for {bound count} $counts {
+    puts $summary [format "hold_endpoints_%s_under_%s_ns %d" $corner $bound $count]
+  }
+}
+puts $summary [format "router_markers      %d" $markers]
+puts $summary [format "antenna_nets        %d" $antenna_nets]
+puts $summary [format "max_slew_violations %d (before %d)" [sta::max_slew_violation_count] [dict get $before slew]]
+puts $summary [format "max_cap_violations  %d" [sta::max_capacitance_violation_count]]
+puts $summary [format "clock_pin_slew_typ_ns %.3f (%s)" $typ_slew $typ_slew_pin]
+foreach finding $findings {
+  puts $summary "FINDING $finding"
+}
+close $summary
+puts [exec cat $reports/eco_final.txt]
+
+if {[llength $findings]} {
+  fail "[llength $findings] findings, listed in $reports/eco_final.txt"
+}
