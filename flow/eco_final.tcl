@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 repair_timing -setup -repair_tns 100
@@ -57,7 +58,7 @@ step repair
 set changed [changed_cells $placed]
 set nets [nets_of $changed]
 puts "[llength $changed] cells new, resized or moved, [llength $nets] nets to route again"
-route_nets_again $nets $reports/eco_final_congestion.rpt
+end_incremental_route $nets $reports/eco_final_congestion.rpt
 step global_route
 
 lassign [detailed_route_incremental $reports/eco_final] markers antenna_nets jog_nets

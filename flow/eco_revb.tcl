@@ -60,6 +60,7 @@ proc revb_round {round} {
     }
   }
   set_dont_touch $held_nets
+  global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
   repair_timing -hold -hold_margin $revb_hold_margin
@@ -78,8 +79,8 @@ proc revb_round {round} {
   set changed [changed_cells $before]
   set nets [nets_of $changed]
   puts "round $round: [llength $changed] cells new, resized or moved, [llength $nets] nets to route again"
+  end_incremental_route $nets $reports/eco_revb_congestion.rpt
   if {[llength $nets]} {
-    route_nets_again $nets $reports/eco_revb_congestion.rpt
     lassign [detailed_route_incremental $reports/eco_revb] markers antenna_nets jog_nets
   } else {
     filler_placement $::filler_cells

@@ -26,9 +26,10 @@ proc nets_of {cells} {
   return [dict values $nets]
 }
 
-# The nets' wires taken out and global routed again, the rest kept.
-proc route_nets_again {nets report} {
-  global_route -start_incremental
+# Ends an incremental global route that began before the repair, with the
+# wires of the changed cells' nets taken out. The global router reroutes only
+# the nets whose connections changed while it was open.
+proc end_incremental_route {nets report} {
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -41,11 +42,11 @@ proc route_nets_again {nets report} {
   }
 }
 
-# Detailed route of what the incremental global route left open, returning
-# router markers, antenna nets and the nets routed again for off-grid jogs.
-# The router cannot read back its own off-grid jogs at SRAM pins and ports
-# (DRT-1010) and stops when a kept net has one. Its log names them, and their
-# wires are taken out and routed again too.
+# Detailed route of the nets without wires, returning router markers, antenna
+# nets and the nets routed again for off-grid jogs. The router cannot read back
+# its own off-grid jogs at SRAM pins and ports (DRT-1010) and stops when a kept
+# net has one. Its log names them, and their wires are taken out too, to be
+# routed again along the guides that they keep.
 proc detailed_route_incremental {prefix} {
   global block filler_cells
   filler_placement $filler_cells
@@ -70,10 +71,12 @@ proc detailed_route_incremental {prefix} {
     }
     puts "attempt $attempt: [llength $jogged] nets with off-grid jogs (DRT-1010) routed again"
     incr jog_nets [llength $jogged]
-    remove_fillers
-    route_nets_again $jogged ${prefix}_congestion.rpt
-    filler_placement $filler_cells
-    global_connect
+    foreach net $jogged {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
   fail "detailed route still stops on off-grid jogs after three attempts"
 }
