@@ -42,16 +42,44 @@ proc end_incremental_route {nets report} {
   }
 }
 
+# Nets whose wire holds an extended point. The router's reading of such wires
+# is where its off-grid jogs at SRAM pins and ports show (DRT-1010): all 72
+# nets that it named on R16's ECO database are among them.
+proc nets_with_extended_points {} {
+  global block
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Detailed route of the nets without wires, returning router markers, antenna
 # nets and the nets routed again for off-grid jogs. The router cannot read back
 # its own off-grid jogs at SRAM pins and ports (DRT-1010) and stops when a kept
-# net has one. Its log names them, and their wires are taken out too, to be
-# routed again along the guides that they keep.
+# net has one. Nets with extended points are taken out first, and any other
+# that the router names is taken out after it stops. Both are routed again
+# along the guides that they keep.
 proc detailed_route_incremental {prefix} {
   global block filler_cells
+  set jogged [nets_with_extended_points]
+  puts "[llength $jogged] nets with extended points taken out, to be routed along their guides"
+  foreach net $jogged {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set jog_nets [llength $jogged]
   filler_placement $filler_cells
   global_connect
-  set jog_nets 0
   foreach attempt {1 2 3} {
     utl::teeStringBegin
     set failed [catch {detailed_route_with_antennas ${prefix}_drc.rpt ${prefix}_antennas.txt} result]
