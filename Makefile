@@ -32,7 +32,6 @@ PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(FLOW)/3_p
 CTS_INPUTS := flow/cts.tcl $(COMMON) $(SDC) $(FLOW)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl flow/routing.tcl $(COMMON) $(SDC) $(FLOW)/5_cts.odb
 ECO_INPUTS := flow/eco.tcl flow/routing.tcl $(COMMON) $(SDC) $(FLOW)/6_route.odb
-ECO_FINAL_INPUTS := flow/eco_final.tcl flow/routing.tcl flow/eco_routing.tcl $(COMMON) $(SDC) $(FLOW)/6_eco.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def
 
 OPENROAD := openroad -no_init -exit
@@ -59,7 +58,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place cts route eco eco-final gds check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan pdn place cts route eco gds check-floorplan check-floorplan-fault clean-flow
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(FLOW)/synth.v,yosys -c flow/synth.tcl)
@@ -84,11 +83,7 @@ route: cts
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(FLOW)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
 
-# The last violations, repaired on the ECO's database with only the changed nets routed again.
-eco-final: eco
-	$(call stage,eco_final,$(ECO_FINAL_INPUTS),$(FLOW)/6_eco_final.odb,$(OPENROAD) flow/eco_final.tcl)
-
-gds: eco-final
+gds: eco
 	$(call stage,gds,$(GDS_INPUTS),$(FLOW)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd gds_file=$(FLOW)/final.gds)
 
 # FLOORPLAN CHECKS

@@ -1,7 +1,7 @@
 set stage eco_revb
 source flow/common.tcl
 source flow/routing.tcl
-source flow/eco_routing.tcl
+source flow/eco_common.tcl
 set revb_results build/flow_revb
 set reports $revb_results/reports
 file mkdir $reports
@@ -23,83 +23,59 @@ step constraints
 # leaves clock cells alone. The SRAMs are placed firm and the grid is special
 # wiring. Only the nets are held: a held clock gate would also refuse a buffer
 # on its enable.
-proc placed_cells {} {
-  global block
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $placed
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set start_cells [placed_cells]
 set held_nets [get_nets [lmap net [list {*}[clock_tree_nets] [$block findNet scan_en]] {$net getName}]]
 puts "[llength $held_nets] clock and scan enable nets held"
 
-# ROUNDS
-# Each round reads a fresh extraction, repairs transition, then hold with
-# revision B's uncertainty, then setup, with scan_en free so that shift paths
-# are repaired too, and routes only the nets of the cells it changed. Placed
-# cells are locked, so that only new and resized cells move. The second round
-# mends what the first one's routes moved.
-proc revb_round {round} {
-  global block results revb_results reports repair_corners held_nets
-  global revb_slew_margin eco_cap_margin revb_hold_margin
+# EXTRACTED PARASITICS
+# Nets that repair changes are estimated as at placement (EST-0027, R15).
+extract_corners $revb_results/start.spef $repair_corners
+est::set_parasitics_src placement
+set before [dict create setup [sta::worst_slack -max -scene slow] hold [sta::worst_slack -min -scene fast] \
+  slew [sta::max_slew_violation_count]]
+step extraction
 
-  extract_corners $revb_results/round$round.spef $repair_corners
-  est::set_parasitics_src placement
-  set report [dict create setup [sta::worst_slack -max -scene slow] hold [sta::worst_slack -min -scene fast] \
-    slew [sta::max_slew_violation_count]]
-  step extraction_$round
-
-  remove_fillers
-  set before [placed_cells]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+# REPAIR
+# Transition first, then hold with revision B's uncertainty, then setup, with
+# scan_en free so that shift paths are repaired too. Placed cells are locked,
+# so that only new and resized cells move.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
-  set_dont_touch $held_nets
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -hold -hold_margin $revb_hold_margin
-  repair_timing -setup -repair_tns 100
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  # Antenna repair may need a diode on a held net, so the hold ends here.
-  unset_dont_touch $held_nets
-  set_case_analysis 0 [get_ports scan_en]
-  step repair_$round
-
-  set changed [changed_cells $before]
-  set nets [nets_of $changed]
-  puts "round $round: [llength $changed] cells new, resized or moved, [llength $nets] nets to route again"
-  end_incremental_route $nets $reports/eco_revb_congestion.rpt
-  if {[llength $nets]} {
-    lassign [detailed_route_incremental $reports/eco_revb] markers antenna_nets jog_nets
-  } else {
-    filler_placement $::filler_cells
-    global_connect
-    lassign {0 0 0} markers antenna_nets jog_nets
-  }
-  step route_$round
-  dict set report changed [llength $changed]
-  dict set report nets [llength $nets]
-  dict set report jog_nets $jog_nets
-  dict set report markers $markers
-  dict set report antenna_nets $antenna_nets
-  return $report
 }
-
-set rounds [dict create]
-foreach round {1 2} {
-  dict set rounds $round [revb_round $round]
+set_dont_touch $held_nets
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $revb_hold_margin
+repair_timing -setup -repair_tns 100
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
+# Antenna repair may need a diode on a held net, so the hold ends here.
+unset_dont_touch $held_nets
+set_case_analysis 0 [get_ports scan_en]
+set changed [changed_cells $start_cells]
+puts "[llength $changed] cells new, resized or moved"
+step repair
+
+# ROUTE AGAIN
+# Every signal net is routed again, as in revision A's ECO. Routing only the
+# changed nets failed twice on R16's database: the router stops on its own
+# off-grid jogs at SRAM pins and ports (DRT-1010) when it reads back kept
+# wires, and with the 2,506 nets that hold such jogs taken out it found
+# 401,788 violations (R16).
+route_all_again $reports/eco_revb_congestion.rpt
+step global_route
+lassign [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt] markers antenna_nets
 
 write_db $revb_results/6_eco_revb.odb
 write_db $revb_results/final.odb
@@ -141,12 +117,10 @@ puts $summary [format "cells_resized       %d" $resized]
 puts $summary [format "cells_moved         %d" $moved]
 puts $summary [format "start_cells         %d" [dict size $start_cells]]
 puts $summary [format "changed_share_pct   %.2f" [expr {100.0 * ($added + $resized + $moved) / [dict size $start_cells]}]]
-dict for {round report} $rounds {
-  dict with report {
-    puts $summary [format "round_%d             setup %.3f, hold %.3f, slew violations %d before; %d cells, %d nets routed again, %d for off-grid jogs; %d markers, %d antenna nets" \
-      $round $setup $hold $slew $changed $nets $jog_nets $markers $antenna_nets]
-  }
-}
+puts $summary [format "before_repair       setup %.3f ns slow, hold %.3f ns fast, %d slew violations" \
+  [dict get $before setup] [dict get $before hold] [dict get $before slew]]
+puts $summary [format "router_markers      %d" $markers]
+puts $summary [format "antenna_nets        %d" $antenna_nets]
 foreach corner {slow fast} {
   puts $summary [format "setup_wns_%s_ns   %.3f" $corner [sta::worst_slack -max -scene $corner]]
   puts $summary [format "hold_wns_%s_ns    %.3f" $corner [sta::worst_slack -min -scene $corner]]

@@ -3,7 +3,7 @@
 FLOW_REVB := build/flow_revb
 OWN_REVB := build/own_revb
 REVB_SDC := constraints/ssm_revb_func.sdc constraints/ssm_revb_shift.sdc
-ECO_REVB_INPUTS := flow/eco_revb.tcl flow/routing.tcl flow/eco_routing.tcl $(COMMON) $(SDC) $(REVB_SDC) $(FLOW)/final.odb
+ECO_REVB_INPUTS := flow/eco_revb.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(SDC) $(REVB_SDC) $(FLOW)/final.odb
 REVB_OWN_VARS := OWN=$(OWN_REVB) OWN_DB=$(FLOW_REVB)/final.odb OWN_SPEF=$(FLOW_REVB)/final.spef \
   OWN_NETLIST=$(FLOW_REVB)/final.v OWN_GDS=$(FLOW_REVB)/final.gds CHECK_REVISION=b \
   LATER_REPAIR_REPORTS="$(LATER_REPAIR_REPORTS) $(FLOW_REVB)/reports/eco_revb.txt cells_added"
