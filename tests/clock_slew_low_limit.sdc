@@ -1,2 +1,3 @@
-# Read after a mode's constraints for make clock-slew-fault: half the clock-path limit.
-set_max_transition 0.3 -clock_path [get_clocks clk]
+# Read after a mode's constraints for make clock-slew-fault: a clock-path limit
+# of 0.1 ns, below the slew of any buffer's output pin in the tree.
+set_max_transition 0.1 -clock_path [get_clocks clk]
