@@ -1,6 +1,182 @@
 Urson-SSM integration
 =====================
 
+Urson-SSM is a hardened flat block, ``ssm``, of 1,954.56 x 1,315.44 um, with
+its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
+die edge. It takes one clock and one synchronous reset. This note gives what
+the chip team needs to place, supply, clock and time it. Figures name the run
+that measured them (``runs/``): R16 is revision A's closure run and R17 the
+revision B ECO on it. Neither revision is signed off yet (README, Status).
+
+Pins
+----
+
+Every signal pin is 0.2 um wide, on the die edge. Positions run along the
+edge from the die's south-west corner, so a west or east pin is given by its
+height and a south or north pin by its distance from the west edge. The table
+is written by ``scripts/pin_table.py`` from the routed DEF of R16.
+
+===============  =====  ======  =========  =======  ======================
+Port             Edge   Layer   From (um)  To (um)  Order                 
+===============  =====  ======  =========  =======  ======================
+seg_sl0[35:0]    west   Metal3  412.02     532.14   bit 0 at the south end
+seg_sl1[35:0]    west   Metal3  535.50     641.34   bit 0 at the south end
+seg_frame        west   Metal3  644.28     644.28
+seg_tag[3:0]     west   Metal3  646.80     655.20   bit 0 at the south end
+clk              west   Metal3  657.72     657.72
+seg_sl2[35:0]    west   Metal3  674.10     779.94   bit 0 at the south end
+seg_sl3[35:0]    west   Metal3  783.30     903.42   bit 0 at the south end
+rst_n            south  Metal2  1748.64    1748.64
+trk0_valid       south  Metal2  1751.52    1751.52
+trk0_data[31:0]  south  Metal2  1753.92    1840.80  bit 0 at the west end
+trk1_valid       south  Metal2  1843.68    1843.68
+trk1_data[31:0]  south  Metal2  1846.56    1932.96  bit 0 at the west end
+res0_valid       east   Metal3  151.20     151.20
+res0_data[55:0]  east   Metal3  152.88     260.40   bit 0 at the south end
+res1_valid       east   Metal3  1055.04    1055.04
+res1_data[55:0]  east   Metal3  1057.14    1164.24  bit 0 at the south end
+scan_en          north  Metal2  1752.48    1752.48
+scan_in[7:0]     north  Metal2  1763.52    1840.80  bit 0 at the west end
+scan_out[7:0]    north  Metal2  1851.84    1929.12  bit 0 at the west end
+===============  =====  ======  =========  =======  ======================
+
+The supply pins are the TopMetal1 straps (``VDD`` and ``VSS``), which run
+north-south over the whole die.
+
+Clock
+-----
+
+``clk`` enters on the west edge at 657.72 um, in the middle band. A
+``sg13g2_buf_16`` beside the pin drives the tree, whose leaves are at most
+eight registers on a ``sg13g2_buf_4`` or larger. The chip must drive ``clk``
+with a sharp edge (see Timing models).
+
+CLOCK_TABLE
+
+The SRAM clocks are taken from the tree ahead of the registers' mean arrival,
+so that a register wired straight to an SRAM input meets the input's hold
+time. Port budgets in the constraints count from the mean clock arrival at the
+registers (the SDC's ``-reference_pin``), so an input delay of 3.75 ns on the
+west edge is 3.75 ns before the mean register clock, not before the edge at
+the ``clk`` pin.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, registered once inside
+the block. The minimum reset is one clock: a low level sampled at one rising
+edge clears the whole control state at the next. No input is accepted while
+the registered reset is high or in the clock after it, and no result leaves.
+The specification (Urson-SSM specification, section Reset) gives the
+outcome of a reset in mid-traffic.
+
+Scan
+----
+
+The block has full scan in eight chains from ``scan_in[k]`` to
+``scan_out[k]``, shifted with ``scan_en`` high at up to 25 MHz (the shift
+mode's 40 ns period). The chains are stitched by location after placement.
+
+=====  ======  ================  ==================
+Chain  Flops   Scan input        Scan output
+=====  ======  ================  ==================
+0      880     ``scan_in[0]``    ``scan_out[0]``
+1      881     ``scan_in[1]``    ``scan_out[1]``
+2      881     ``scan_in[2]``    ``scan_out[2]``
+3      881     ``scan_in[3]``    ``scan_out[3]``
+4      880     ``scan_in[4]``    ``scan_out[4]``
+5      881     ``scan_in[5]``    ``scan_out[5]``
+6      881     ``scan_in[6]``    ``scan_out[6]``
+7      881     ``scan_in[7]``    ``scan_out[7]``
+=====  ======  ================  ==================
+
+Each chain takes one eighth of the flops, by height from the south, and
+snakes through its band in strips of four rows. A chain is shifted in as
+many clocks as it has flops, and the longest takes 881 clocks, 35.2 us at
+25 MHz. The own check ``scan-shift`` shifts a pattern through all eight
+chains on the routed netlist (R16).
+
+``scan_en`` must be low in function mode. Clock gates pass the clock while
+``scan_en`` is high. The shift mode's constraints give every scan pin 10 ns
+of the 40 ns period outside the block. There is no capture-at-speed mode.
+
+Power
+-----
+
+The grid has Metal1 rails on every row, TopMetal1 straps 2.2 um wide at a
+75.6 um pitch (VDD and VSS alternate, the first 13.6 um from the core's west
+edge), and Metal5 straps 2 um wide over every SRAM, which join the SRAMs'
+Metal4 supply pins to the TopMetal1 straps. The block's supply pins are the
+TopMetal1 straps.
+
+The chip's grid is expected on TopMetal2, crossing ours. Our static IR drop
+was judged with the current fed only where we assume the chip's straps
+cross: horizontal TopMetal2 straps with VDD and VSS each at a 150 um pitch,
+VDD 37.5 um and VSS 112.5 um above the die's south edge
+(``signoff/ssm.power.toml``, written by ``scripts/feed_points.tcl``).
+
+POWER_TABLE
+
+A chip grid at a wider pitch, or one that reaches fewer of our straps, raises
+the block's drop, and the chip's own drop adds to it.
+
+Keep-out
+--------
+
+TopMetal2 belongs to the chip. Nothing of the block is drawn on it (the own
+check ``tm2-empty`` reads the GDS), so the kit's wide-line rule for TopMetal2
+(TM2.bR: 5 um between lines wider than 5 um that run side by side for more
+than 50 um) is for the chip's own straps to meet, among themselves. Routing
+over the block on TopMetal2 is free. Metal1 to TopMetal1 are the block's,
+and the abstract LEF marks them as obstructed over the whole die.
+
+Views
+-----
+
+``make views`` writes revision A's views to ``build/views/reva``, and
+``make views-revb`` revision B's to ``build/views/revb``.
+
+=================  ==========================================================
+File               Use
+=================  ==========================================================
+``ssm.gds``        layout, to be merged into the chip's GDS
+``ssm.lef``        abstract for placement and routing (pins, obstructions
+                   on Metal1 to TopMetal1)
+``ssm_slow.lib``   timing model at 1.08 V, 125 C, for setup
+``ssm_fast.lib``   timing model at 1.32 V, -40 C, for hold
+``ssm.v``          gate-level netlist of the routed block
+``ssm.spef``       nominal extracted parasitics of the routed block, to be
+                   scaled by the chip's corners (1.12 for slow, 0.88 for
+                   fast capacitance) for flat timing
+``ssm_func.sdc``   function mode constraints as read by OpenSTA on the
+                   routed block, with every port budget referenced to its
+                   register clock pin
+``ssm_shift.sdc``  the same for scan shift mode
+=================  ==========================================================
+
+For chip timing with the models, read the Liberty view of the corner, not
+the netlist. For flat timing, read ``ssm.v`` with ``ssm.spef``.
+``make check-views`` reads every view back and times each model against the
+flat block.
+
+Revision A and revision B
+-------------------------
+
+Revision B is a timing ECO on revision A's routed database (R17). For the
+chip, the two revisions are alike:
+
+* the same outline, pins and pin order, supply straps, SRAM places, clock
+  tree and scan chains, and the same function, which sign-off's equivalence
+  and RTL checks prove against revision A's RTL;
+* revision B's constraints add 60 ps of hold uncertainty (40 ps in revision
+  A) and a 0.6 ns transition limit on core nets (1.0 ns in revision A);
+* revision B has 211 more cells, 237 resized and 556 moved (1.60% of 62,571,
+  against the 3% allowed), and every signal net was routed again, so its
+  netlist, SPEF, timing models and GDS are its own.
+
+The clock latency and the SRAM clock advance are the same within the
+rerouted clock nets' wire delay (R17, Clock).
+
 Timing models
 -------------
 

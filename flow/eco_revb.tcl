@@ -55,12 +55,9 @@ repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $revb_hold_margin
 repair_timing -setup -repair_tns 100
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-# Antenna repair may need a diode on a held net, so the hold ends here.
+# Antenna repair may need a diode on a held net, so the hold ends here. The
+# cells stay locked until the route is done, because the diodes' legalization
+# moved nine clock buffers when they were free (R17).
 unset_dont_touch $held_nets
 set_case_analysis 0 [get_ports scan_en]
 set changed [changed_cells $start_cells]
@@ -76,6 +73,11 @@ step repair
 route_all_again $reports/eco_revb_congestion.rpt
 step global_route
 lassign [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt] markers antenna_nets
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 write_db $revb_results/6_eco_revb.odb
 write_db $revb_results/final.odb

@@ -149,3 +149,43 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers, DRC pass
      - 1,012,600 (sign-off, all standard cells)
      - ``r13_make_signoff.rst``
+   * - R14
+     - 59bf3e7 (clean clone, empty build folder)
+     - GDS, whole sign-off: SIGNOFF OPEN
+     - +0.389 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,012,600 (sign-off, all standard cells)
+     - ``r14_clean_base.rst``
+   * - R15
+     - study on R12's database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_rc_correlation.rst``
+   * - R16
+     - R16_COMMIT (clean clone, empty build folder)
+     - GDS, whole sign-off: R16_VERDICT
+     - R16_SETUP (sign-off)
+     - 0
+     - R16_HOLD (sign-off)
+     - 0
+     - 0 router markers, R16_DRC
+     - R16_AREA (sign-off, all standard cells)
+     - ``r16_closure.rst``
+   * - R17
+     - R17_COMMIT (revision B ECO on R16)
+     - GDS, whole sign-off of ssm_revb: R17_VERDICT
+     - R17_SETUP (sign-off)
+     - R17_TNS
+     - R17_HOLD (sign-off)
+     - 0
+     - R17_DRC
+     - R17_AREA (sign-off, all standard cells)
+     - ``r17_revb.rst``
