@@ -51,7 +51,19 @@ Clock
 eight registers on a ``sg13g2_buf_4`` or larger. The chip must drive ``clk``
 with a sharp edge (see Timing models).
 
-CLOCK_TABLE
+The clock arrival at the registers, counted from the edge at the ``clk``
+pin, as sign-off measured it on R16 (mean of the register clock pins):
+
+===========  ============  =====================================
+Corner       Mean arrival  SRAM clock ahead of the mean (tree stage)
+===========  ============  =====================================
+slow         2.740 ns      0.39 to 0.83 ns
+typical      1.772 ns
+fast         1.234 ns      0.23 to 0.37 ns
+===========  ============  =====================================
+
+Registers on port paths lie within 0.332 ns of the mean at every corner, and
+the slowest clock pin slew at the typical corner is 109 ps (sign-off, R16).
 
 The SRAM clocks are taken from the tree ahead of the registers' mean arrival,
 so that a register wired straight to an SRAM input meets the input's hold
@@ -115,7 +127,14 @@ cross: horizontal TopMetal2 straps with VDD and VSS each at a 150 um pitch,
 VDD 37.5 um and VSS 112.5 um above the die's south edge
 (``signoff/ssm.power.toml``, written by ``scripts/feed_points.tcl``).
 
-POWER_TABLE
+================================  =================================
+Figure                            Value (sign-off, R16)
+================================  =================================
+Power at the sustained workload   118.4 mW (33.7 mW clock, 41.2 mW
+                                  SRAMs, 0.015 mW leakage)
+Static IR drop, worst rail        1.85 mV, 0.15% of 1.2 V
+Share of the 3% left to the chip  2.85%
+================================  =================================
 
 A chip grid at a wider pitch, or one that reaches fewer of our straps, raises
 the block's drop, and the chip's own drop adds to it.
@@ -216,7 +235,7 @@ derate reaches the clock-to-output arcs but not the setup and hold arcs of
 the inputs, which are checks. The last column of the table below gives how
 much the model overstates a port's slack against the flat block with its
 derates. At the fast corner the input hold slack is overstated by up to
-84 ps, which the chip must cover with hold margin at the block's inputs.
+74 ps (R16), which the chip must cover with hold margin at the block's inputs.
 
 Each output has one delay table for both the early and the late path, and it
 holds the late delay. Hold at an output is therefore optimistic by up to the
@@ -272,32 +291,32 @@ The check computes the first two terms and the output hold allowance from
 each run, so they follow the database. The output hold allowance is added
 only on the optimistic side.
 
-Results on the ECO database (R12) were within the tolerance at every port.
-Every figure is in ns, and each is the group's worst value, except the
-largest difference at one port and the largest overstatement against the
-derated block.
+Results on R16's routed block were within the tolerance at every port
+(``make check-views``). Every figure is in ns, and each is the group's worst
+value, except the largest difference at one port and the largest
+overstatement against the derated block.
 
 ==========  ======  =====  ======  ======  ===========  =============
 Ports       Corner  Check  Model   Flat    Port diff.   Against OCV
 ==========  ======  =====  ======  ======  ===========  =============
-west in     slow    setup  2.531   2.506   +0.025       +0.198
-west in     slow    hold   0.503   0.500   -0.003       +0.177
-south in    slow    setup  2.950   2.903   +0.050       +0.227
-south in    slow    hold   0.466   0.492   -0.029       +0.182
-north in    slow    setup  3.010   2.961   +0.050       +0.236
-north in    slow    hold   0.531   0.528   -0.028       +0.174
-east out    slow    setup  2.720   2.691   +0.029       +0.228
-east out    slow    hold   0.542   0.474   +0.070       +0.243
-north out   slow    setup  2.203   2.174   +0.029       +0.254
-north out   slow    hold   0.641   0.570   +0.076       +0.286
-west in     fast    setup  3.094   3.090   +0.005       +0.081
-west in     fast    hold   0.183   0.178   +0.005       +0.082
-south in    fast    setup  3.738   3.724   +0.014       +0.093
-south in    fast    hold   0.140   0.146   -0.006       +0.084
-north in    fast    setup  3.728   3.713   +0.015       +0.097
-north in    fast    hold   0.181   0.176   -0.007       +0.081
-east out    fast    setup  3.409   3.398   +0.011       +0.098
-east out    fast    hold   0.218   0.176   +0.043       +0.118
-north out   fast    setup  3.146   3.141   +0.011       +0.111
-north out   fast    hold   0.281   0.236   +0.050       +0.146
+west in     slow    setup  2.710   2.667   +0.045       +0.209
+west in     slow    hold   0.410   0.441   -0.035       +0.127
+south in    slow    setup  3.216   3.173   +0.046       +0.239
+south in    slow    hold   0.453   0.486   -0.039       +0.158
+north in    slow    setup  3.194   3.155   +0.041       +0.223
+north in    slow    hold   0.498   0.530   -0.032       +0.149
+east out    slow    setup  2.698   2.698   +0.002       +0.195
+east out    slow    hold   0.606   0.607   -0.002       +0.191
+north out   slow    setup  2.155   2.155   +0.002       +0.222
+north out   slow    hold   0.505   0.505   -0.002       +0.218
+west in     fast    setup  3.203   3.192   +0.011       +0.082
+west in     fast    hold   0.159   0.167   -0.009       +0.062
+south in    fast    setup  3.865   3.855   +0.013       +0.094
+south in    fast    hold   0.142   0.150   -0.010       +0.074
+north in    fast    setup  3.881   3.871   +0.011       +0.090
+north in    fast    hold   0.175   0.183   -0.009       +0.071
+east out    fast    setup  3.428   3.428   +0.001       +0.084
+east out    fast    hold   0.224   0.225   -0.001       +0.082
+north out   fast    setup  3.174   3.174   +0.001       +0.096
+north out   fast    hold   0.171   0.171   -0.001       +0.095
 ==========  ======  =====  ======  ======  ===========  =============

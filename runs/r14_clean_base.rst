@@ -18,7 +18,7 @@ route      48 min  overflow 0, 0 markers, 0 antenna nets; 7 slew
                    violations (flow's extraction)
 eco        39 min  739 cells changed; 6 slew violations left
 gds        1 min
-sign-off   DRC_TIME
+sign-off   84 min  DRC the longest check (4,980 s)
 =========  ======  ===================================================
 
 Every stage gave R12's and R13's figures to the last digit, so the flow
@@ -26,7 +26,8 @@ repeats exactly from committed files at a fixed thread count.
 
 Sign-off::
 
-   VERDICT_LINE
+   SIGNOFF OPEN ssm (not signed off): 27 passed; open: clocks, electrical;
+   not applicable: lock, frozen, levels, faults, record
 
 Failing items, by class, all under the pending rows of R12:
 

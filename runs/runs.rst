@@ -170,22 +170,22 @@ not yet meaningful. Areas are standard cells only.
      - n/a
      - ``r15_rc_correlation.rst``
    * - R16
-     - R16_COMMIT (clean clone, empty build folder)
-     - GDS, whole sign-off: R16_VERDICT
-     - R16_SETUP (sign-off)
+     - c75bae9, flow stages as ade4b75 (clean clone, empty build folder)
+     - GDS, whole sign-off: SIGNOFF OPEN
+     - +0.737 (sign-off)
      - 0
-     - R16_HOLD (sign-off)
+     - -0.0017 fast, 1 endpoint (sign-off)
      - 0
-     - 0 router markers, R16_DRC
-     - R16_AREA (sign-off, all standard cells)
+     - 0 router markers, DRC pass
+     - 1,017,325 (sign-off, all standard cells)
      - ``r16_closure.rst``
    * - R17
-     - R17_COMMIT (revision B ECO on R16)
-     - GDS, whole sign-off of ssm_revb: R17_VERDICT
-     - R17_SETUP (sign-off)
-     - R17_TNS
-     - R17_HOLD (sign-off)
+     - c75bae9 (revision B ECO on R16)
+     - GDS, whole sign-off of ssm_revb: FAIL (frozen clock tree)
+     - +0.927 (flow) (sign-off)
      - 0
-     - R17_DRC
-     - R17_AREA (sign-off, all standard cells)
+     - -0.005 fast, 1 endpoint (sign-off)
+     - 0
+     - 0 router markers, DRC see record
+     - see record (sign-off, all standard cells)
      - ``r17_revb.rst``
