@@ -31,7 +31,7 @@ PDN_INPUTS := flow/pdn.tcl $(COMMON) $(FLOW)/2_floorplan.odb
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(FLOW)/3_pdn.odb
 CTS_INPUTS := flow/cts.tcl $(COMMON) $(SDC) $(FLOW)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl flow/routing.tcl $(COMMON) $(SDC) $(FLOW)/5_cts.odb
-ECO_INPUTS := flow/eco.tcl flow/routing.tcl $(COMMON) $(SDC) $(FLOW)/6_route.odb
+ECO_INPUTS := flow/eco.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(SDC) $(FLOW)/6_route.odb
 GDS_INPUTS := flow/gds.py $(FLOW)/final.def
 
 OPENROAD := openroad -no_init -exit

@@ -1,6 +1,7 @@
 set stage eco
 source flow/common.tcl
 source flow/routing.tcl
+source flow/eco_common.tcl
 load_stage $results/6_route.odb $repair_corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,10 +29,11 @@ dict set before slew [sta::max_slew_violation_count]
 step extraction
 
 # REPAIR
-# Cells already in place are locked, so that only new and resized cells move.
-# scan_en is free, as in the earlier repairs, so that shift paths count too.
-# Every signal net is routed again below, and the margins cover the change
-# between the two routes.
+# Cells already in place are locked, so that only new and resized cells move,
+# and stay locked until the route is done, as the antenna diodes are
+# legalized among them. scan_en is free, as in the earlier repairs, so that
+# shift paths count too. The incremental global route is opened first, so
+# that it follows every cell that the repair adds, resizes or moves.
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
@@ -39,39 +41,27 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   $inst setPlacementStatus LOCKED
 }
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+set changed_insts [llength [changed_cells $placed]]
+puts "$changed_insts cells new, resized or moved"
+step repair
+
+# ROUTE AGAIN
+route_along_guides $reports/eco_congestion.rpt
+step global_route
+
+# DETAILED ROUTE
+lassign [detailed_route_with_antennas $reports/eco_drc.rpt $reports/eco_antennas.txt] markers antenna_nets
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
-step repair
-
-# CHANGED CELLS
-set changed_insts 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  incr changed_insts
-}
-puts "$changed_insts cells new, resized or moved"
-
-# ROUTE AGAIN
-# The router cannot read back its own off-grid jogs at SRAM pins and ports
-# (DRT-1010), and routing along the first route's guides stalled on 14
-# markers (run R10), so every signal net is routed again from a new global
-# route, as in the route stage.
-route_all_again $reports/eco_congestion.rpt
-step global_route
-
-# DETAILED ROUTE
-lassign [detailed_route_with_antennas $reports/eco_drc.rpt $reports/eco_antennas.txt] markers antenna_nets
 
 write_db $results/6_eco.odb
 write_db $results/final.odb
@@ -87,22 +77,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $tim
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
-# Hold slack by endpoint, counted against revision B's 20 ps of extra uncertainty
-set hold_counts [dict create]
-foreach corner {slow fast} {
-  foreach bound {0.000 0.020 0.060} {
-    dict set hold_counts $corner $bound 0
-  }
-  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.060] {
-    set slack [expr {[$path_end slack] * 1e9}]
-    foreach bound {0.000 0.020 0.060} {
-      if {$slack < $bound} {
-        dict set hold_counts $corner $bound [expr {[dict get $hold_counts $corner $bound] + 1}]
-      }
-    }
-  }
-}
-
+set hold_counts [hold_histogram]
 set findings [design_findings $reports/eco]
 lassign [register_clock_slew typ $clock_pin_slew_typ] typ_slew typ_slew_pin typ_slew_over
 if {$typ_slew_over} {

@@ -30,3 +30,27 @@ proc hold_histogram {} {
   }
   return $counts
 }
+
+# Guides come new only for the nets that the repair touched, from the global
+# route that was opened incrementally before it, and every signal net is then
+# routed again along its guides. No wire is kept: the router cannot read back
+# its own off-grid jogs at SRAM pins and ports (DRT-1010), and where wires were
+# kept it routed those nets again over them (R16). The untouched nets keep the
+# first route's guides, so their routes and timing change little.
+proc route_along_guides {congestion_report} {
+  global block diode_cell antenna_iterations antenna_ratio_margin filler_cells
+  set overflow [global_route_overflow $congestion_report -end_incremental]
+  if {$overflow > 0} {
+    fail "global route overflow $overflow, congestion in $congestion_report"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  filler_placement $filler_cells
+  global_connect
+}

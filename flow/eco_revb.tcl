@@ -42,7 +42,8 @@ step extraction
 # REPAIR
 # Transition first, then hold with revision B's uncertainty, then setup, with
 # scan_en free so that shift paths are repaired too. Placed cells are locked,
-# so that only new and resized cells move.
+# so that only new and resized cells move, and the incremental global route is
+# opened first, so that it follows them.
 remove_fillers
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -50,6 +51,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch $held_nets
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $revb_hold_margin
@@ -65,12 +67,7 @@ puts "[llength $changed] cells new, resized or moved"
 step repair
 
 # ROUTE AGAIN
-# Every signal net is routed again, as in revision A's ECO. Routing only the
-# changed nets failed twice on R16's database: the router stops on its own
-# off-grid jogs at SRAM pins and ports (DRT-1010) when it reads back kept
-# wires, and with the 2,506 nets that hold such jogs taken out it found
-# 401,788 violations (R16).
-route_all_again $reports/eco_revb_congestion.rpt
+route_along_guides $reports/eco_revb_congestion.rpt
 step global_route
 lassign [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt] markers antenna_nets
 foreach inst [$block getInsts] {

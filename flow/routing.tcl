@@ -43,24 +43,3 @@ proc detailed_route_with_antennas {drc_report antenna_report} {
   }
   return [list $markers $antenna_nets]
 }
-
-# Every signal net routed again from a new global route, with its antenna
-# diodes and the fill placed, ready for detailed routing.
-proc route_all_again {congestion_report} {
-  global block diode_cell antenna_iterations antenna_ratio_margin filler_cells
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $net clearGuides
-  }
-  set overflow [global_route_overflow $congestion_report]
-  if {$overflow > 0} {
-    fail "global route overflow $overflow, congestion in $congestion_report"
-  }
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  filler_placement $filler_cells
-  global_connect
-}
