@@ -46,7 +46,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+unlock_resized_cells $placed
 detailed_placement
+check_placement
 set changed_insts [llength [changed_cells $placed]]
 puts "$changed_insts cells new, resized or moved"
 step repair
@@ -62,6 +64,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement
 
 write_db $results/6_eco.odb
 write_db $results/final.odb

@@ -12,6 +12,16 @@ proc changed_cells {placed} {
   return $changed
 }
 
+# A cell that was resized while locked may now overlap its neighbour, so it is
+# freed for the legalization that follows. Its neighbours stay where they are.
+proc unlock_resized_cells {placed} {
+  foreach inst [changed_cells $placed] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Endpoints under 0, 20 and 60 ps of hold slack at each corner.
 proc hold_histogram {} {
   set counts [dict create]

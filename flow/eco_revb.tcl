@@ -56,7 +56,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $revb_hold_margin
 repair_timing -setup -repair_tns 100
+unlock_resized_cells $start_cells
 detailed_placement
+check_placement
 # Antenna repair may need a diode on a held net, so the hold ends here. The
 # cells stay locked until the route is done, because the diodes' legalization
 # moved nine clock buffers when they were free (R17).
@@ -75,6 +77,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement
 
 write_db $revb_results/6_eco_revb.odb
 write_db $revb_results/final.odb
