@@ -39,45 +39,60 @@ set before [dict create setup [sta::worst_slack -max -scene slow] hold [sta::wor
   slew [sta::max_slew_violation_count]]
 step extraction
 
-# REPAIR
+# REPAIR AND ROUTE
 # Transition first, then hold with revision B's uncertainty, then setup, with
 # scan_en free so that shift paths are repaired too. Placed cells are locked,
-# so that only new and resized cells move, and the incremental global route is
-# opened first, so that it follows them.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# so that only new and resized cells move, and stay locked through the route,
+# because the diodes' legalization moved nine clock buffers when they were
+# free (R17). The incremental global route is opened first, so that it
+# follows the changed cells.
+proc repair_and_route {round} {
+  global block held_nets reports revb_slew_margin eco_cap_margin revb_hold_margin
+  remove_fillers
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-set_dont_touch $held_nets
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $revb_hold_margin
-repair_timing -setup -repair_tns 100
-unlock_resized_cells $start_cells
-detailed_placement
-check_placement
-# Antenna repair may need a diode on a held net, so the hold ends here. The
-# cells stay locked until the route is done, because the diodes' legalization
-# moved nine clock buffers when they were free (R17).
-unset_dont_touch $held_nets
-set_case_analysis 0 [get_ports scan_en]
-set changed [changed_cells $start_cells]
-puts "[llength $changed] cells new, resized or moved"
-step repair
+  set_dont_touch $held_nets
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -hold -hold_margin $revb_hold_margin
+  repair_timing -setup -repair_tns 100
+  unlock_resized_cells $placed
+  detailed_placement
+  check_placement
+  # Antenna repair may need a diode on a held net, so the hold ends here.
+  unset_dont_touch $held_nets
+  set_case_analysis 0 [get_ports scan_en]
+  puts "round $round: [llength [changed_cells $placed]] cells new, resized or moved"
+  step repair_$round
 
-# ROUTE AGAIN
-route_along_guides $reports/eco_revb_congestion.rpt
-step global_route
-lassign [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt] markers antenna_nets
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  route_along_guides $reports/eco_revb_congestion_$round.rpt
+  step global_route_$round
+  set result [detailed_route_with_antennas $reports/eco_revb_drc.rpt $reports/eco_revb_antennas.txt]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  check_placement
+  return $result
 }
-check_placement
+
+repair_and_route 1
+
+# SECOND ROUND
+# The first round judged the nets that it changed from placement estimates.
+# After it, three input paths missed hold by up to 18 ps and 29 pins were over
+# 0.6 ns (R20), so what is left is repaired again on the extracted route.
+extract_corners $revb_results/round1.spef $repair_corners
+est::set_parasitics_src placement
+step extraction_2
+lassign [repair_and_route 2] markers antenna_nets
 
 write_db $revb_results/6_eco_revb.odb
 write_db $revb_results/final.odb
