@@ -5,8 +5,8 @@ Urson-SSM is a hardened flat block, ``ssm``, of 1,954.56 x 1,315.44 um, with
 its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
 die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
-that measured them (``runs/``): R16 is revision A's closure run and R17 the
-revision B ECO on it. Neither revision is signed off yet (README, Status).
+that measured them (``runs/``): R20 is revision A's signed-off run and R21
+the revision B ECO on it (README, Status).
 
 Pins
 ----
@@ -14,7 +14,7 @@ Pins
 Every signal pin is 0.2 um wide, on the die edge. Positions run along the
 edge from the die's south-west corner, so a west or east pin is given by its
 height and a south or north pin by its distance from the west edge. The table
-is written by ``scripts/pin_table.py`` from the routed DEF of R16.
+is written by ``scripts/pin_table.py`` from the routed DEF of R20.
 
 ===============  =====  ======  =========  =======  ======================
 Port             Edge   Layer   From (um)  To (um)  Order                 
@@ -52,18 +52,18 @@ eight registers on a ``sg13g2_buf_4`` or larger. The chip must drive ``clk``
 with a sharp edge (see Timing models).
 
 The clock arrival at the registers, counted from the edge at the ``clk``
-pin, as sign-off measured it on R16 (mean of the register clock pins):
+pin, as sign-off measured it on R20 (mean of the register clock pins):
 
 ===========  ============  =====================================
 Corner       Mean arrival  SRAM clock ahead of the mean (tree stage)
 ===========  ============  =====================================
-slow         2.740 ns      0.39 to 0.83 ns
-typical      1.772 ns
-fast         1.234 ns      0.23 to 0.37 ns
+slow         2.724 ns      0.39 to 0.83 ns
+typical      1.759 ns
+fast         1.223 ns      0.23 to 0.37 ns
 ===========  ============  =====================================
 
-Registers on port paths lie within 0.332 ns of the mean at every corner, and
-the slowest clock pin slew at the typical corner is 109 ps (sign-off, R16).
+Registers on port paths lie within 0.298 ns of the mean at every corner, and
+the slowest clock pin slew at the typical corner is 108 ps (sign-off, R20).
 
 The SRAM clocks are taken from the tree ahead of the registers' mean arrival,
 so that a register wired straight to an SRAM input meets the input's hold
@@ -106,7 +106,7 @@ Each chain takes one eighth of the flops, by height from the south, and
 snakes through its band in strips of four rows. A chain is shifted in as
 many clocks as it has flops, and the longest takes 881 clocks, 35.2 us at
 25 MHz. The own check ``scan-shift`` shifts a pattern through all eight
-chains on the routed netlist (R16).
+chains on the routed netlist (R20).
 
 ``scan_en`` must be low in function mode. Clock gates pass the clock while
 ``scan_en`` is high. The shift mode's constraints give every scan pin 10 ns
@@ -128,12 +128,12 @@ VDD 37.5 um and VSS 112.5 um above the die's south edge
 (``signoff/ssm.power.toml``, written by ``scripts/feed_points.tcl``).
 
 ================================  =================================
-Figure                            Value (sign-off, R16)
+Figure                            Value (sign-off, R20)
 ================================  =================================
 Power at the sustained workload   118.4 mW (33.7 mW clock, 41.2 mW
                                   SRAMs, 0.015 mW leakage)
-Static IR drop, worst rail        1.85 mV, 0.15% of 1.2 V
-Share of the 3% left to the chip  2.85%
+Static IR drop, worst rail        1.86 mV, 0.155% of 1.2 V
+Share of the 3% left to the chip  2.845%
 ================================  =================================
 
 A chip grid at a wider pitch, or one that reaches fewer of our straps, raises
@@ -235,7 +235,7 @@ derate reaches the clock-to-output arcs but not the setup and hold arcs of
 the inputs, which are checks. The last column of the table below gives how
 much the model overstates a port's slack against the flat block with its
 derates. At the fast corner the input hold slack is overstated by up to
-74 ps (R16), which the chip must cover with hold margin at the block's inputs.
+73 ps (R20), which the chip must cover with hold margin at the block's inputs.
 
 Each output has one delay table for both the early and the late path, and it
 holds the late delay. Hold at an output is therefore optimistic by up to the
@@ -291,7 +291,7 @@ The check computes the first two terms and the output hold allowance from
 each run, so they follow the database. The output hold allowance is added
 only on the optimistic side.
 
-Results on R16's routed block were within the tolerance at every port
+Results on R20's routed block were within the tolerance at every port
 (``make check-views``). Every figure is in ns, and each is the group's worst
 value, except the largest difference at one port and the largest
 overstatement against the derated block.
@@ -299,24 +299,24 @@ overstatement against the derated block.
 ==========  ======  =====  ======  ======  ===========  =============
 Ports       Corner  Check  Model   Flat    Port diff.   Against OCV
 ==========  ======  =====  ======  ======  ===========  =============
-west in     slow    setup  2.710   2.667   +0.045       +0.209
-west in     slow    hold   0.410   0.441   -0.035       +0.127
-south in    slow    setup  3.216   3.173   +0.046       +0.239
-south in    slow    hold   0.453   0.486   -0.039       +0.158
-north in    slow    setup  3.194   3.155   +0.041       +0.223
-north in    slow    hold   0.498   0.530   -0.032       +0.149
-east out    slow    setup  2.698   2.698   +0.002       +0.195
-east out    slow    hold   0.606   0.607   -0.002       +0.191
-north out   slow    setup  2.155   2.155   +0.002       +0.222
-north out   slow    hold   0.505   0.505   -0.002       +0.218
-west in     fast    setup  3.203   3.192   +0.011       +0.082
-west in     fast    hold   0.159   0.167   -0.009       +0.062
-south in    fast    setup  3.865   3.855   +0.013       +0.094
-south in    fast    hold   0.142   0.150   -0.010       +0.074
-north in    fast    setup  3.881   3.871   +0.011       +0.090
-north in    fast    hold   0.175   0.183   -0.009       +0.071
-east out    fast    setup  3.428   3.428   +0.001       +0.084
-east out    fast    hold   0.224   0.225   -0.001       +0.082
-north out   fast    setup  3.174   3.174   +0.001       +0.096
-north out   fast    hold   0.171   0.171   -0.001       +0.095
+west in     slow    setup  2.685   2.642   +0.045       +0.207
+west in     slow    hold   0.464   0.495   -0.036       +0.125
+south in    slow    setup  3.168   3.128   +0.047       +0.238
+south in    slow    hold   0.432   0.469   -0.039       +0.156
+north in    slow    setup  3.233   3.194   +0.041       +0.224
+north in    slow    hold   0.508   0.540   -0.032       +0.150
+east out    slow    setup  2.631   2.631   +0.002       +0.198
+east out    slow    hold   0.611   0.612   -0.002       +0.194
+north out   slow    setup  2.199   2.197   +0.002       +0.221
+north out   slow    hold   0.561   0.561   -0.001       +0.215
+west in     fast    setup  3.196   3.186   +0.011       +0.081
+west in     fast    hold   0.174   0.182   -0.009       +0.061
+south in    fast    setup  3.846   3.836   +0.013       +0.094
+south in    fast    hold   0.122   0.133   -0.011       +0.073
+north in    fast    setup  3.905   3.894   +0.011       +0.090
+north in    fast    hold   0.181   0.190   -0.009       +0.070
+east out    fast    setup  3.399   3.399   +0.001       +0.085
+east out    fast    hold   0.226   0.226   -0.001       +0.083
+north out   fast    setup  3.182   3.181   +0.001       +0.096
+north out   fast    hold   0.215   0.215   -0.001       +0.094
 ==========  ======  =====  ======  ======  ===========  =============

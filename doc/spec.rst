@@ -462,7 +462,9 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
 ``ssm_revb_shift.sdc``) add only those two values to revision A's.
 
 * The ECO repairs transition, then hold, then setup. Cells already placed
-  are locked, so that only new and resized cells move.
+  are locked through the route, so that only new and resized cells move.
+  A second round repeats the repair on the extracted first route, because
+  the first judged the nets that it changed from placement estimates.
 * The SRAMs, the pins and pin order, the outline, the clock tree, the power
   grid and the scan chains stay as revision A built them. Sign-off's
   ``[frozen]`` table holds the ports, pins, outline, clock tree, logic and
@@ -470,9 +472,11 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
   SRAM places and the order of every scan chain.
 * At most 3% of the instances may be added, resized or moved, which
   ``signoff/ssm_revb.toml`` holds as a goal.
-* The nets of changed cells are routed again. When the router stops on its
-  own off-grid jogs at SRAM pins and ports (DRT-1010), every signal net is
-  routed again from a new global route, as revision A's ECO does.
+* Only the nets of changed cells get a new global route. Every signal net
+  is then routed in detail again along its guides, since the router cannot
+  read back its own off-grid jogs at SRAM pins and ports (DRT-1010). The
+  untouched nets keep their guides, so their timing moves little. Revision
+  A's ECO routes the same way.
 * Sign-off's equivalence and RTL checks compare revision B's netlist with
   revision A's RTL, which proves that the ECO changed no function.
 

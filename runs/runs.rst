@@ -189,3 +189,33 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers, DRC see record
      - see record (sign-off, all standard cells)
      - ``r17_revb.rst``
+   * - R18
+     - f4da871 (revision B ECO on R16, cells locked through the route)
+     - stopped in the ECO, superseded by R19's routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+   * - R19
+     - b6418fa (ECO along kept guides, trial on R16's route)
+     - ECO route; revision B trial stopped in detailed route
+     - +0.703 (flow)
+     - 0
+     - +0.032 fast (flow)
+     - 0
+     - 0 router markers, 1 overlap (check_placement)
+     - n/a
+     - ``r19_eco_along_guides.rst``
+   * - R20
+     - b6418fa to route, 4330d3e from the ECO (clean clone, empty build folder)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.702 (sign-off)
+     - 0
+     - +0.014 fast (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,018,000 (sign-off, all standard cells)
+     - ``r20_closure.rst``
