@@ -4,16 +4,21 @@ FLOW_REVB := build/flow_revb
 OWN_REVB := build/own_revb
 REVB_SDC := constraints/ssm_revb_func.sdc constraints/ssm_revb_shift.sdc
 ECO_REVB_INPUTS := flow/eco_revb.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(SDC) $(REVB_SDC) $(FLOW)/final.odb
+ECO_REVB_FINAL_INPUTS := flow/eco_revb_final.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) $(FLOW_REVB)/6_eco_revb.odb
 REVB_OWN_VARS := OWN=$(OWN_REVB) OWN_DB=$(FLOW_REVB)/final.odb OWN_SPEF=$(FLOW_REVB)/final.spef \
   OWN_NETLIST=$(FLOW_REVB)/final.v OWN_GDS=$(FLOW_REVB)/final.gds CHECK_REVISION=b \
   LATER_REPAIR_REPORTS="$(LATER_REPAIR_REPORTS) $(FLOW_REVB)/reports/eco_revb.txt cells_added"
 
-.PHONY: eco-revb gds-revb revb-frozen revb-frozen-fault own-checks-revb signoff-revb
+.PHONY: eco-revb eco-revb-final gds-revb revb-frozen revb-frozen-fault own-checks-revb signoff-revb
 
 eco-revb: gds
 	$(call stage,eco_revb,$(ECO_REVB_INPUTS),$(FLOW_REVB)/6_eco_revb.odb,$(OPENROAD) flow/eco_revb.tcl,$(FLOW_REVB))
 
-gds-revb: eco-revb
+# The last transition misses are repaired on the extracted route.
+eco-revb-final: eco-revb
+	$(call stage,eco_revb_final,$(ECO_REVB_FINAL_INPUTS),$(FLOW_REVB)/6_eco_revb_final.odb,$(OPENROAD) flow/eco_revb_final.tcl,$(FLOW_REVB))
+
+gds-revb: eco-revb-final
 	$(call stage,gds_revb,flow/gds.py $(FLOW_REVB)/final.def,$(FLOW_REVB)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW_REVB)/final.def -rd gds_file=$(FLOW_REVB)/final.gds,$(FLOW_REVB))
 
 # FROZEN OBJECTS
