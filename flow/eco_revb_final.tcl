@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+set buffered 0
 dict for {name net} $drivers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
@@ -79,7 +80,9 @@ dict for {name net} $drivers {
   } else {
     lassign [$inst getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
     puts "buffered $net after $name ($master)"
   }
 }
