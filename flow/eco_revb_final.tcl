@@ -42,7 +42,7 @@ foreach line [split [read $channel] "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
   set net [get_nets -of_objects [get_pins $name]]
   foreach pin [get_pins -of_objects $net -filter "direction==output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $pin]] [get_full_name $net]
+    dict set drivers [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_full_name $net]
   }
 }
 close $channel
@@ -64,6 +64,9 @@ global_route -start_incremental
 set buffered 0
 dict for {name net} $drivers {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "driver $name not found in the database"
+  }
   set master [[$inst getMaster] getName]
   set larger ""
   if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
@@ -75,7 +78,7 @@ dict for {name net} $drivers {
     }
   }
   if {$larger ne ""} {
-    replace_cell $name $larger
+    $inst swapMaster [$db findMaster $larger]
     puts "resized $name from $master to $larger"
   } else {
     lassign [$inst getLocation] x y
