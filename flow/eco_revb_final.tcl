@@ -29,7 +29,8 @@ step extraction
 
 # DRIVERS OVER THE LIMIT
 # Every driver of a net with a pin over the SDC's 0.6 ns less the margin, at
-# any corner. The tighter limit holds only for this report.
+# any corner. The tighter limit holds only for this report. The database keeps
+# the escapes of bus brackets in instance names, which OpenSTA drops.
 set revb_max_transition 0.6         ;# ns, as in the SDC
 set final_slew_margin 0.10          ;# of the limit
 set tight [expr {$revb_max_transition * (1.0 - $final_slew_margin)}]
@@ -42,7 +43,7 @@ foreach line [split [read $channel] "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
   set net [get_nets -of_objects [get_pins $name]]
   foreach pin [get_pins -of_objects $net -filter "direction==output"] {
-    dict set drivers [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] [get_full_name $net]
+    dict set drivers [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]] $net
   }
 }
 close $channel
@@ -86,7 +87,7 @@ dict for {name net} $drivers {
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
-    puts "buffered $net after $name ($master)"
+    puts "buffered [get_full_name $net] after $name ($master)"
   }
 }
 unlock_resized_cells $placed
