@@ -5,8 +5,8 @@ Urson-SSM is a hardened flat block, ``ssm``, of 1,954.56 x 1,315.44 um, with
 its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
 die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
-that measured them (``runs/``): R20 is revision A's signed-off run and R21
-the revision B ECO on it (README, Status).
+that measured them (``runs/``): R20 is revision A's signed-off run, and R21
+and R22 are the revision B ECO on it (README, Status).
 
 Pins
 ----
@@ -181,20 +181,24 @@ flat block.
 Revision A and revision B
 -------------------------
 
-Revision B is a timing ECO on revision A's routed database (R17). For the
-chip, the two revisions are alike:
+Revision B is a timing ECO on revision A's signed-off routed database (R21,
+then the final stage of R22). For the chip, the two revisions are alike:
 
 * the same outline, pins and pin order, supply straps, SRAM places, clock
   tree and scan chains, and the same function, which sign-off's equivalence
   and RTL checks prove against revision A's RTL;
 * revision B's constraints add 60 ps of hold uncertainty (40 ps in revision
   A) and a 0.6 ns transition limit on core nets (1.0 ns in revision A);
-* revision B has 211 more cells, 237 resized and 556 moved (1.60% of 62,571,
-  against the 3% allowed), and every signal net was routed again, so its
-  netlist, SPEF, timing models and GDS are its own.
+* revision B has 233 more cells and 275 resized, and 169
+  cells moved by the legalization of resized ones (1.04% of 65,244 of the
+  instances, against the 3% allowed), and every signal net was routed again
+  along its guides, so its netlist, SPEF, timing models and GDS are its own.
 
-The clock latency and the SRAM clock advance are the same within the
-rerouted clock nets' wire delay (R17, Clock).
+Revision B is not signed off: 9 pins of its core nets are 0 to 13 ps over 0.6 ns at the slow corner (R22) (README, Open items).
+
+The clock tree's cells and places are revision A's (sign-off's
+``[frozen]`` check). Its nets were routed again along their guides, so the
+clock arrivals differ by the wire delay of that route (mean register arrival 2.731, 1.765 and 1.228 ns at the slow, typical and fast corners in R22, against 2.724, 1.759 and 1.223 ns in revision A).
 
 Timing models
 -------------

@@ -219,3 +219,23 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers, DRC pass
      - 1,018,000 (sign-off, all standard cells)
      - ``r20_closure.rst``
+   * - R21
+     - 4330d3e, 8c1d58d for the ECO (revision B ECO on R20, in R20's clone)
+     - GDS, whole sign-off of ssm_revb: SIGNOFF OPEN (electrical)
+     - +0.825 (sign-off)
+     - 0
+     - +0.019 fast with 60 ps (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,022,238 (sign-off, all standard cells)
+     - ``r21_revb.rst``
+   * - R22
+     - 10b2a01 (final transition stage on R21), sign-off at 767bc01
+     - GDS, whole sign-off of ssm_revb: SIGNOFF OPEN (electrical)
+     - +0.867 (sign-off)
+     - 0
+     - +0.018 fast with 60 ps (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,022,414 (sign-off, all standard cells)
+     - ``r22_revb_final.rst``
