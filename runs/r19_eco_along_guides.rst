@@ -58,7 +58,7 @@ Hold WNS, slow            +0.049 ns                    +0.133 ns
 Fast endpoints < 60 ps    173                          116
 Slew violations (1.0 ns)  2                            0
 Router markers            0                            0
-Detailed route, 8 threads 1,497 s + 682 s antennas     1,017 s + 495 s antennas
+Route time, 8 threads     1,497 s + 682 s antennas     1,017 s + 495 s antennas
 Clock pin slew, typ       0.109 ns                     0.108 ns
 ========================  ===========================  ==========================
 
