@@ -2,13 +2,11 @@ set stage eco_revb_final
 source flow/common.tcl
 source flow/routing.tcl
 source flow/eco_common.tcl
-set revb_results build/flow_revb
-set reports $revb_results/reports
-set step_file $reports/${stage}_steps.txt
-close [open $step_file w]
+source flow/eco_revb_common.tcl
 load_stage $revb_results/6_eco_revb.odb $repair_corners
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_constraints $revb_func_sdc
@@ -16,144 +14,144 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set channel [open $revb_results/start_cells.txt]
+set start_cells [read $channel]
+close $channel
 step constraints
 
-# EXTRACTED PARASITICS
-# The repair below reads the extraction only. The resizer's estimates, from
-# placement or from the global route, missed every net that the ECO left over
-# 0.6 ns (R21), so nothing here is estimated.
-extract_corners $revb_results/6_eco_revb.spef $repair_corners
-set before [dict create setup [sta::worst_slack -max -scene slow] hold [sta::worst_slack -min -scene fast] \
-  slew [sta::max_slew_violation_count]]
-step extraction
-
-# DRIVERS OVER THE LIMIT
-# Every driver of a net with a pin over the SDC's 0.6 ns less the margin, at
-# any corner. The tighter limit holds only for this report. The database keeps
-# the escapes of bus brackets in instance names, which OpenSTA drops.
-set revb_max_transition 0.6         ;# ns, as in the SDC
-set final_slew_margin 0.10          ;# of the limit
-set tight [expr {$revb_max_transition * (1.0 - $final_slew_margin)}]
-set_max_transition $tight [current_design]
-report_check_types -max_slew -violators > $reports/eco_revb_final_slew_before.txt
-set_max_transition $revb_max_transition [current_design]
-set drivers [dict create]
-set channel [open $reports/eco_revb_final_slew_before.txt]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set net [get_nets -of_objects [get_pins $name]]
-  foreach pin [get_pins -of_objects $net -filter "direction==output"] {
-    dict set drivers [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]] $net
-  }
-}
-close $channel
-puts "[dict size $drivers] drivers of nets over [format %.2f $tight] ns"
-
-# REPAIR
-# A driver is given the next larger size of its cell. Where the cell has no
-# larger size, a sg13g2_buf_4 beside it drives the net instead. Placed cells
-# stay locked, except the resized ones, which the legalization may move.
-remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
-set buffered 0
-dict for {name net} $drivers {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    fail "driver $name not found in the database"
-  }
-  set master [[$inst getMaster] getName]
-  set larger ""
-  if {[regexp {^(.*_)(\d+)$} $master -> family size]} {
-    foreach candidate {2 4 8 16} {
-      if {$candidate > $size && [$db findMaster $family$candidate] ne "NULL"} {
-        set larger $family$candidate
-        break
-      }
+# EXTRACTION ROUNDS
+# Each round reads the extraction only. The resizer's estimates, from placement
+# or from the global route, missed every net that the ECO left over 0.6 ns
+# (R21), so nothing here is estimated. A round repairs the driver of every net
+# with a pin over the target and every hold endpoint under 0, then routes the
+# nets that it touched. The stage ends when nothing is left, and stops when a
+# round leaves as much as the one before.
+set history {}
+set previous ""
+for {set round 1} {1} {incr round} {
+  extract_corners $revb_results/round_$round.spef $repair_corners
+  set over [pins_over $revb_slew_target $revb_reports/eco_revb_final_slew_$round.txt]
+  set hold_ends {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.0] {
+      lappend hold_ends [get_full_name [[$path_end path] pin]]
     }
   }
-  if {$larger ne ""} {
-    $inst swapMaster [$db findMaster $larger]
-    puts "resized $name from $master to $larger"
-  } else {
+  set hold_ends [lsort -unique $hold_ends]
+  set count [expr {[dict size $over] + [llength $hold_ends]}]
+  set worst_slew 0.0
+  dict for {pin slew} $over {
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  }
+  lappend history [format "round_%d             %d pins over %.2f ns (worst %.3f ns), %d hold endpoints under 0" \
+    $round [dict size $over] $revb_slew_target $worst_slew [llength $hold_ends]]
+  puts [lindex $history end]
+  step extraction_$round
+  if {$count == 0} break
+  if {$previous ne "" && $count >= $previous} {
+    fail "not converging: round $round leaves $count misses after $previous, listed in $revb_reports/eco_revb_final_slew_$round.txt"
+  }
+  if {$round > $revb_max_rounds} {
+    fail "$count misses left after $revb_max_rounds rounds"
+  }
+  set previous $count
+
+  # DRIVERS OVER THE TARGET
+  # A logic cell is given its next larger size. A register keeps its size and
+  # its clock pin's net, and a cell without a larger size keeps its own: a
+  # sg13g2_buf_4 beside the driver then takes over the net's wire and loads.
+  set drivers [dict create]
+  dict for {pin slew} $over {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]] $net
+    }
+  }
+
+  remove_fillers
+  set placed [lock_placed_cells]
+  global_route -start_incremental
+  set buffered 0
+  set resized {}
+  set buffer_drivers {}
+  dict for {name net} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "driver $name not found in the database"
+    }
+    set master [$inst getMaster]
+    set larger ""
+    if {![$master isSequential] && [regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [$db findMaster $family$candidate] ne "NULL"} {
+          set larger $family$candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      $inst swapMaster [$db findMaster $larger]
+      lappend resized $name
+      puts "resized $name from [$master getName] to $larger"
+    } else {
+      lappend buffer_drivers $name
+    }
+  }
+  foreach name $buffer_drivers {
+    set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
     incr buffered
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
-    puts "buffered [get_full_name $net] after $name ($master)"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $drivers $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_buffer_${round}_$buffered -net_name slew_net_${round}_$buffered
+    puts "buffered [get_full_name [dict get $drivers $name]] after $name ([[$inst getMaster] getName])"
+  }
+
+  # HOLD ENDPOINTS
+  # One sg13g2_buf_1 in front of the pin adds about 30 ps at the fast corner,
+  # against at least 0.7 ns of setup slack on these paths.
+  set delayed 0
+  foreach pin $hold_ends {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$setup < 0.3} {
+      fail "hold endpoint $pin has only $setup ns of setup slack"
+    }
+    incr delayed
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin] \
+      -buffer_name hold_buffer_${round}_$delayed -net_name hold_net_${round}_$delayed
+  }
+  lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_$round.txt] largest largest_cell reverted
+
+  # A resize that did not fit within the bound becomes a buffer beside the
+  # driver, placed in a second legalization.
+  foreach name $reverted {
+    if {![dict exists $drivers $name]} continue
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $drivers $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_buffer_${round}_$buffered -net_name slew_net_${round}_$buffered
+    puts "buffered [get_full_name [dict get $drivers $name]] after $name, whose resize did not fit"
+  }
+  if {[llength $reverted]} {
+    lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_${round}_buffers.txt] second second_cell
+    if {$second > $largest} {
+      set largest $second
+      set largest_cell $second_cell
+    }
+  }
+  set resized [expr {[llength $resized] - [llength $reverted]}]
+  puts "round $round: $resized resized, $buffered buffered, $delayed hold buffers"
+  step repair_$round
+
+  lassign [route_touched_nets $placed final_$round] routed markers antenna_nets
+  lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, largest move %.2f um (%s), %d markers, %d antenna nets" \
+    $round $resized $buffered $delayed $routed $largest $largest_cell $markers $antenna_nets]
+  if {$markers > 0} {
+    fail "round $round: $markers router markers, listed in $revb_reports/eco_revb_drc_final_$round.rpt"
   }
 }
-unlock_resized_cells $placed
-detailed_placement
-check_placement
-set changed [changed_cells $placed]
-puts "[llength $changed] cells new, resized or moved"
-step repair
 
-# ROUTE AGAIN
-route_along_guides $reports/eco_revb_final_congestion.rpt
-step global_route
-lassign [detailed_route_with_antennas $reports/eco_revb_final_drc.rpt $reports/eco_revb_final_antennas.txt] markers antenna_nets
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-
-write_db $revb_results/6_eco_revb_final.odb
-write_db $revb_results/final.odb
-write_def $revb_results/final.def
-write_verilog $revb_results/final.v
-step write
-
-# TIMING AFTER EXTRACTION
-extract_corners $revb_results/final.spef $repair_corners
-set timing $reports/eco_revb_final_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $timing
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-set hold_counts [hold_histogram]
-set findings [design_findings $reports/eco_revb_final]
-lassign [register_clock_slew typ $clock_pin_slew_typ] typ_slew typ_slew_pin typ_slew_over
-if {$typ_slew_over} {
-  lappend findings "$typ_slew_over register clock pins over $clock_pin_slew_typ ns at the typical corner, worst $typ_slew_pin"
-}
-step checks
-
-# SUMMARY
-set summary [open $reports/eco_revb_final.txt w]
-puts $summary [format "drivers_repaired    %d" [dict size $drivers]]
-puts $summary [format "changed_cells       %d" [llength $changed]]
-puts $summary [format "before_repair       setup %.3f ns slow, hold %.3f ns fast, %d slew violations" \
-  [dict get $before setup] [dict get $before hold] [dict get $before slew]]
-puts $summary [format "router_markers      %d" $markers]
-puts $summary [format "antenna_nets        %d" $antenna_nets]
-foreach corner {slow fast} {
-  puts $summary [format "setup_wns_%s_ns   %.3f" $corner [sta::worst_slack -max -scene $corner]]
-  puts $summary [format "hold_wns_%s_ns    %.3f" $corner [sta::worst_slack -min -scene $corner]]
-}
-dict for {corner counts} $hold_counts {
-  dict for {bound count} $counts {
-    puts $summary [format "hold_endpoints_%s_under_%s_ns %d" $corner $bound $count]
-  }
-}
-puts $summary [format "max_slew_violations %d" [sta::max_slew_violation_count]]
-puts $summary [format "max_cap_violations  %d" [sta::max_capacitance_violation_count]]
-puts $summary [format "clock_pin_slew_typ_ns %.3f (%s)" $typ_slew $typ_slew_pin]
-foreach finding $findings {
-  puts $summary "FINDING $finding"
-}
-close $summary
-puts [exec cat $reports/eco_revb_final.txt]
-
-if {[llength $findings]} {
-  fail "[llength $findings] findings, listed in $reports/eco_revb_final.txt"
-}
+write_revb_results 6_eco_revb_final
+revb_summary eco_revb_final $start_cells $history
