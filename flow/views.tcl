@@ -60,5 +60,7 @@ read_constraints $flow_sdc
 read_corner_parasitics $results/final.spef $corner
 step constraints
 
-write_timing_model -scene $corner -library_name ssm_$corner $views/ssm_$corner.lib
+# The raw model, from which scripts/write_models.py makes the hand-off models.
+file mkdir $views/model
+write_timing_model -scene $corner -library_name ssm_$corner $views/model/ssm_${corner}_raw.lib
 step timing_model

@@ -133,10 +133,10 @@ revb-count:
 	python3 scripts/revb_summary.py $(OWN)/revb_count.txt $(OWN)/revb_func.txt $(OWN)/revb_shift.txt
 
 # HAND-OFF VIEWS
-# Every view is read back, and each corner's model is timed against the flat block.
+# Every view is read back, and each corner's models are timed against the derated flat block.
 #   $(call check_views,VIEWS,RESULTS,TIMING_SDC,OUT)
 check_views = PYTHON_EXE=$(PYTHON_EXE) python3 scripts/check_views.py --views $(1) --results $(2) \
-  --sdc ssm_func.sdc ssm_shift.sdc --timing-sdc $(3) \
+  --sdc ssm_func.sdc ssm_shift.sdc --timing-sdc $(3) --guard $(MODEL_GUARD) \
   --out $(4) --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT)
 
 check-views: views
@@ -145,17 +145,23 @@ check-views: views
 check-views-revb: views-revb
 	$(call check_views,$(VIEWS)/revb,$(REVB_FLOW),$(REVB_FUNC_SDC),$(OWN)/views_revb)
 
-# A slow model with one output's clock-to-output delays 5% longer must fail at
-# that port and nowhere else.
+# Fast models whose one input has its hold constraints 30 ps low must fail at
+# that port, in both drives and for both edges, and the slow models must pass.
+FAULT_PORT := trk0_data[5]
 check-views-fault: views
 	@rm -rf $(OWN)/fault/views
 	@mkdir -p $(OWN)/fault/views
-	@for file in $(filter-out %/ssm_slow.lib,$(reva_VIEWS)); do ln -s $(abspath $$file) $(OWN)/fault/views/; done
-	python3 tests/views_scaled_arc.py $(VIEWS)/reva/ssm_slow.lib $(OWN)/fault/views/ssm_slow.lib 'res0_data[3]' 1.05
-	$(call expect_failure,$@,$(OWN)/fault/check_views.log,^FAIL check-views timing slow: 2 port checks [a-z ]*: res0_data\[3\] setup: [^;]*; res0_data\[3\] hold:,\
+	@for file in $(filter-out %/ssm_fast.lib %/ssm_fast_early.lib,$(reva_VIEWS)); do \
+	  ln -s $(abspath $$file) $(OWN)/fault/views/; \
+	done
+	@for model in ssm_fast.lib ssm_fast_early.lib; do \
+	  python3 tests/views_lowered_hold.py $(VIEWS)/reva/$$model $(OWN)/fault/views/$$model '$(FAULT_PORT)' 0.030 || exit 1; \
+	done
+	$(call expect_failure,$@,$(OWN)/fault/check_views.log,^FAIL check-views timing fast: 4 port checks [a-z ]*: \
+	  ($(subst [,\[,$(subst ],\],$(FAULT_PORT))) hold (rise|fall) (sdc|sharp): model kinder by [0-9.]+ ps(; |$$)){4},\
 	  $(call check_views,$(OWN)/fault/views,$(FLOW),constraints/ssm_func.sdc,$(OWN)/fault/views_check) \
 	    > $(OWN)/fault/check_views.log 2>&1)
-	@grep -q '^PASS check-views timing fast' $(OWN)/fault/check_views.log || { echo "$@: the fast model failed too"; exit 1; }
+	@grep -q '^PASS check-views timing slow' $(OWN)/fault/check_views.log || { echo "$@: the slow models failed too"; exit 1; }
 
 # ALL
 # Each target runs in turn, with its log in build/own/logs, and the table gives

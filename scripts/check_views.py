@@ -8,11 +8,14 @@ import subprocess
 import sys
 
 CORNERS = ("slow", "fast")
-VIEW_FILES = ("ssm.gds", "ssm.lef", "ssm.v", "ssm_slow.lib", "ssm_fast.lib", "ssm.spef")
+VIEW_FILES = ("ssm.gds", "ssm.lef", "ssm.v", "ssm_slow.lib", "ssm_slow_early.lib", "ssm_fast.lib",
+              "ssm_fast_early.lib", "ssm.spef")
 # Delay added to a kit buffer per ns of input transition, the first step of the
-# sg13g2_buf_16 tables (the steepest of the buffers that ports and clk drive).
+# sg13g2_buf_16 tables (the steepest of the buffers that ports drive).
 TRANSITION_SLOPE = {"slow": 0.57, "fast": 0.37}
-INTERPOLATION_NS = 0.005
+PORT_DRIVER_NS = 0.005
+# Rounding of the slacks (0.1 ps) and of the models' values (0.01 ps) on both sides.
+ALLOWANCE_NS = 0.001
 GROUPS = (
     ("west in", "input", re.compile(r"^seg_")),
     ("south in", "input", re.compile(r"^(trk[01]_|rst_n$)")),
@@ -27,6 +30,7 @@ parser.add_argument("--results", required=True, help="the revision's flow result
 parser.add_argument("--sdc", required=True, nargs=2, metavar=("FUNC", "SHIFT"), help="mode SDC names in the views folder")
 parser.add_argument("--timing-sdc", required=True, help="the revision's functional-mode constraints, for the timing comparison")
 parser.add_argument("--out", required=True)
+parser.add_argument("--guard", required=True, type=float, help="ns that the model generator adds beyond the shortfall")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
 arguments = parser.parse_args()
@@ -89,7 +93,10 @@ sessions = {
 for corner in CORNERS:
     timing = dict(base, CHECK_CORNER=corner, CHECK_SDC=arguments.timing_sdc)
     sessions[f"flat {corner}"] = (["openroad", "-no_init", "-exit", "scripts/check_views_flat.tcl"], timing)
-    sessions[f"model {corner}"] = (["sta", "-no_init", "-exit", "scripts/check_views_model.tcl"], timing)
+    sessions[f"model {corner}"] = (["sta", "-no_init", "-exit", "scripts/check_views_model.tcl"],
+                                   dict(timing, CHECK_MODEL=os.path.join(arguments.views, f"ssm_{corner}.lib"),
+                                        CHECK_MODEL_EARLY=os.path.join(arguments.views, f"ssm_{corner}_early.lib"),
+                                        CHECK_SLACKS=os.path.join(arguments.out, f"model_{corner}.txt")))
 
 
 def run(name):
@@ -123,59 +130,47 @@ for name, problem, verdicts in outcomes:
             verdict(name, False, problem)
 
 
+# MODEL PAIRS
+# The early model of a corner must differ from the late one only in its
+# clock-to-output delays, so that the late one read alone still holds the
+# input hold checks.
+def without_delays(text):
+    text = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")[^"]*', r"\1", text)
+    text = re.sub(r'^\s*comment\s*:.*$', "", text, count=1, flags=re.M)
+    return re.sub(r"^library \((\w+?)(_early)?\)", r"library (\1)", text, count=1, flags=re.M)
+
+
+for corner in CORNERS:
+    late, early = (os.path.join(arguments.views, f"ssm_{corner}{suffix}.lib") for suffix in ("", "_early"))
+    with open(late) as handle, open(early) as other:
+        same = without_delays(handle.read()) == without_delays(other.read())
+    verdict(f"model {corner} pair", same, f"{early} differs from {late} only in clock-to-output delays" if same
+            else f"{early} and {late} differ beyond the clock-to-output delays")
+
+
 # SLACK FILES
 def number(text):
     return math.inf if text == "INF" else float(text)
 
 
-def read_flat(corner):
-    slacks, references, tree, edge = {}, {}, None, None
-    with open(os.path.join(arguments.out, f"flat_{corner}.txt")) as handle:
-        for line in handle:
-            words = line.split() or [""]
-            if words[0] == "reference" and len(words) == 5:
-                references["derated" if words[1] == "1" else "nominal"] = (float(words[3]), float(words[4]))
-            elif words[0] == "tree" and len(words) == 4:
-                tree = tuple(float(word) for word in words[1:])
-            elif words[0] == "edge" and len(words) == 2:
-                edge = float(words[1])
-            elif words[0] == "port" and len(words) == 6:
-                slacks.setdefault(words[1] == "1", {})[words[2]] = (words[3], number(words[4]), number(words[5]))
-            else:
-                raise ValueError(f"flat_{corner}.txt: line not understood: {line.strip()}")
-    if set(references) != {"derated", "nominal"} or set(slacks) != {True, False} or tree is None or edge is None:
-        raise ValueError(f"flat_{corner}.txt: incomplete")
-    return slacks, references, tree, edge
-
-
-def clock_tree_arcs(corner):
-    path = os.path.join(arguments.views, f"ssm_{corner}.lib")
+def read_slacks(path):
+    slacks, extra = {}, {}
     with open(path) as handle:
-        text = handle.read()
-    start = text.find('pin("clk")')
-    arcs = {}
-    for kind in ("min", "max"):
-        match = re.search(kind + r'_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)', text[start:])
-        if start < 0 or not match:
-            raise ValueError(f"{path}: no {kind}_clock_tree_path rise on clk")
-        arcs[kind] = float(match.group(1))
-    return arcs
-
-
-def read_model(corner):
-    slacks, clock = {}, None
-    with open(os.path.join(arguments.out, f"model_{corner}.txt")) as handle:
         for line in handle:
             words = line.split() or [""]
-            if words[0] == "clock" and len(words) == 3:
-                clock = (float(words[1]), float(words[2]))
-            elif words[0] == "port" and len(words) == 5:
-                slacks[words[1]] = (words[2], number(words[3]), number(words[4]))
+            if words[0] == "port" and len(words) == 7:
+                slacks[(words[1], words[2], words[4])] = (words[3], number(words[5]), number(words[6]))
+            elif words[0] == "edge" and len(words) == 2:
+                extra["edge"] = float(words[1])
+            elif words[0] == "clock" and len(words) in (3, 5):
+                extra["clock"] = tuple(float(word) for word in words[1:])
+            elif words[0] in ("derate", "arrival"):
+                continue
             else:
-                raise ValueError(f"model_{corner}.txt: line not understood: {line.strip()}")
-    if clock is None:
-        raise ValueError(f"model_{corner}.txt: no clock line")
-    return slacks, clock
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+    if not slacks:
+        raise ValueError(f"{path}: no port slacks")
+    return slacks, extra
 
 
 def group_of(name, direction):
@@ -186,11 +181,11 @@ def group_of(name, direction):
 
 
 # COMPARISON
-# The SDC counts port budgets from the clock at one register, and the model
-# session counts them from the edge at clk. The model's slacks are moved by its
-# own latency to that register: the flat latency less the edge shift, which is
-# how much later the SDC's driving cell on clk makes the flat clock tree than
-# the model's clock tree path arcs, written with an ideal edge.
+# Both sides count the port budgets from a sharp edge at clk and carry the
+# SDC's derates, so their slacks compare without any shift. The model must never
+# be kinder than the block, beyond rounding. It may be more pessimistic by the
+# generator's guard, and at the inputs by what the input drive does inside the
+# block and not at the model's pin: the data input edge and the port driver.
 rows = []
 port_lines = []
 for corner in CORNERS:
@@ -198,82 +193,80 @@ for corner in CORNERS:
         verdict(f"timing {corner}", False, "no comparison, a session failed")
         continue
     try:
-        flat, references, tree, edge = read_flat(corner)
-        model, clock = read_model(corner)
-        arcs = clock_tree_arcs(corner)
+        flat, extra = read_slacks(os.path.join(arguments.out, f"flat_{corner}.txt"))
+        model, model_extra = read_slacks(os.path.join(arguments.out, f"model_{corner}.txt"))
+        if "edge" not in extra or len(extra.get("clock", ())) != 4:
+            raise ValueError(f"flat_{corner}.txt: no edge or clock line")
+        if len(model_extra.get("clock", ())) != 2:
+            raise ValueError(f"model_{corner}.txt: no clock line")
     except (OSError, ValueError) as error:
         verdict(f"timing {corner}", False, str(error))
         continue
-    latest, earliest, split = tree
-    shift_late = latest - clock[0] - arcs["max"]
-    shift_early = earliest - clock[1] - arcs["min"]
-    late = references["nominal"][0] - shift_late
-    early = references["nominal"][1] - shift_early
-    derated_late = references["derated"][0] - shift_late
-    derated_early = references["derated"][1] - shift_early
-    tolerance = TRANSITION_SLOPE[corner] * edge + abs(shift_late - shift_early) + INTERPOLATION_NS
-    print(f"INFO check-views {corner}: edge shift {shift_early:.3f} to {shift_late:.3f} ns, port edge {edge:.3f} ns, "
-          f"tolerance {tolerance * 1000:.0f} ps, {split * 1000:.0f} ps more for output hold", flush=True)
+    edge_term = TRANSITION_SLOPE[corner] * extra["edge"]
+    bounds = {"input": arguments.guard + ALLOWANCE_NS + edge_term + PORT_DRIVER_NS,
+              "output": arguments.guard + ALLOWANCE_NS}
+    # The model's arcs assume a sharp edge at clk. Behind the SDC's driving cell
+    # the registers see their clock later than the cell's delay to the model's
+    # clk pin accounts for, which the chip has to cover.
+    sharp_early, sharp_late, driven_early, driven_late = extra["clock"]
+    pin_late, pin_early = model_extra["clock"]
+    print(f"INFO check-views {corner}: port edge {extra['edge']:.3f} ns, model at most {ALLOWANCE_NS * 1000:.0f} ps "
+          f"kinder, at most {bounds['input'] * 1000:.0f} ps (inputs) and {bounds['output'] * 1000:.0f} ps (outputs) "
+          f"more pessimistic; with the SDC's driving cell on clk the registers see their clock "
+          f"{(driven_early - sharp_early - pin_early) * 1000:.0f} to {(driven_late - sharp_late - pin_late) * 1000:.0f} "
+          f"ps after the cell's delay to the model", flush=True)
     worst = {}
     findings = []
     compared = 0
-    for name, (direction, setup, hold) in sorted(flat[False].items()):
+    for (drive, name, check), (direction, *flat_slacks) in sorted(flat.items()):
         group = group_of(name, direction)
         if group is None:
             findings.append(f"{name} belongs to no port group")
             continue
-        if name not in model or model[name][0] != direction:
+        if (drive, name, check) not in model or model[(drive, name, check)][0] != direction:
             findings.append(f"{name} is not an {direction} of the model")
             continue
-        sign = -1 if direction == "input" else 1
-        shifted = {"setup": model[name][1] + sign * late, "hold": model[name][2] - sign * early}
-        derated = dict(zip(("setup", "hold"), flat[True][name][1:]))
-        hidden = {"setup": model[name][1] + sign * derated_late - derated["setup"],
-                  "hold": model[name][2] - sign * derated_early - derated["hold"]}
-        for check, flat_slack in (("setup", setup), ("hold", hold)):
-            model_slack = shifted[check]
+        for transition, flat_slack, model_slack in zip(("rise", "fall"), flat_slacks, model[(drive, name, check)][1:]):
+            label = f"{name} {check} {transition} {drive}"
             if math.isinf(flat_slack) or math.isinf(model_slack):
                 if math.isinf(flat_slack) != math.isinf(model_slack):
-                    findings.append(f"{name} {check}: only one side has a path")
+                    findings.append(f"{label}: only one side has a path")
                 continue
             difference = model_slack - flat_slack
             compared += 1
-            allowed = tolerance + (split if direction == "output" and check == "hold" else 0.0)
-            port_lines.append(f"{corner:6} {check:5} {name:16} {model_slack:8.3f} {flat_slack:8.3f} "
-                              f"{difference:+7.3f} {allowed:6.3f} {hidden[check]:+7.3f}")
-            if difference > allowed or difference < -tolerance:
-                findings.append(f"{name} {check}: model {model_slack:.3f}, flat {flat_slack:.3f} ns")
-            entry = worst.setdefault((group, check), [math.inf, math.inf, 0.0, allowed, -math.inf])
-            entry[0] = min(entry[0], model_slack)
-            entry[1] = min(entry[1], flat_slack)
-            entry[2] = max(entry[2], difference, key=abs)
-            entry[4] = max(entry[4], hidden[check])
-    for (group, check), (model_slack, flat_slack, difference, allowed, ocv) in sorted(worst.items()):
-        rows.append((group, corner, check, model_slack, flat_slack, model_slack - flat_slack, difference,
-                     allowed, ocv))
+            port_lines.append(f"{corner:6} {drive:5} {check:5} {transition:4} {name:16} {model_slack:8.4f} "
+                              f"{flat_slack:8.4f} {difference * 1000:+7.1f}")
+            if difference > ALLOWANCE_NS:
+                findings.append(f"{label}: model kinder by {difference * 1000:.1f} ps")
+            elif difference < -bounds[direction]:
+                findings.append(f"{label}: model {-difference * 1000:.1f} ps more pessimistic")
+            entry = worst.setdefault((group, check), [-math.inf, math.inf])
+            entry[0] = max(entry[0], difference)
+            entry[1] = min(entry[1], difference)
+    for (group, check), (kindest, harshest) in sorted(worst.items()):
+        rows.append((group, corner, check, kindest, harshest, bounds["input" if group.endswith("in") else "output"]))
     if not compared:
         findings.append("no port has a path on both sides")
     if findings:
-        verdict(f"timing {corner}", False, f"{len(findings)} port checks outside the tolerance: " + "; ".join(findings[:5]))
+        verdict(f"timing {corner}", False,
+                f"{len(findings)} port checks outside the bounds: " + "; ".join(findings[:6]))
     else:
-        verdict(f"timing {corner}", True,
-                f"all {compared} port checks within {tolerance * 1000:.0f} ps of the flat block")
+        verdict(f"timing {corner}", True, f"all {compared} port checks between {ALLOWANCE_NS * 1000:.0f} ps kinder "
+                f"and the bounds above against the derated block")
 
 # TABLE
-# Worst slack of each group on either side and their difference, then the
-# largest difference at one port, its limit, and the most that the model
-# overstates a port's slack against the flat block with the SDC's derates.
+# By port group, the largest and the smallest difference of the model's slack
+# less the derated block's over both input drives, and the pessimism bound.
 with open(os.path.join(arguments.out, "check_views.txt"), "w") as handle:
-    handle.write(f"{'group':10} {'corner':6} {'check':5} {'model':>7} {'flat':>7} {'diff':>7} {'port':>7} "
-                 f"{'limit':>6} {'ocv':>7}\n")
-    for group, corner, check, model_slack, flat_slack, difference, port, allowed, ocv in rows:
-        handle.write(f"{group:10} {corner:6} {check:5} {model_slack:7.3f} {flat_slack:7.3f} {difference:+7.3f} "
-                     f"{port:+7.3f} {allowed:6.3f} {ocv:+7.3f}\n")
+    handle.write(f"{'group':10} {'corner':6} {'check':5} {'largest':>8} {'smallest':>8} {'bound':>6}  (ps)\n")
+    for group, corner, check, kindest, harshest, bound in rows:
+        handle.write(f"{group:10} {corner:6} {check:5} {kindest * 1000:+8.1f} {harshest * 1000:+8.1f} "
+                     f"{bound * 1000:6.1f}\n")
 with open(os.path.join(arguments.out, "check_views_ports.txt"), "w") as handle:
-    handle.write(f"{'corner':6} {'check':5} {'port':16} {'model':>8} {'flat':>8} {'diff':>7} {'limit':>6} {'ocv':>7}\n")
+    handle.write(f"{'corner':6} {'drive':5} {'check':5} {'edge':4} {'port':16} {'model':>8} {'flat':>8} {'ps':>7}\n")
     handle.write("\n".join(port_lines) + "\n")
 
 if failures:
     print(f"FAIL check-views: {', '.join(sorted(set(failures)))}")
     sys.exit(1)
-print("PASS check-views: every view reads back, and the models time the block as the flat run does")
+print("PASS check-views: every view reads back, and no model is kinder than the derated block at any port")

@@ -21,39 +21,64 @@ foreach lib [dict get $corner_libs $corner] {
 }
 # In a scope of its own, as its loop over the corners would overwrite $corner here.
 apply {{script} {source $script}} $rc_script
-set ::clock_tree_built 1
+
+# CONSTRAINTS
+# The SDC is read without clock_tree_built, so that the port budgets count from
+# the edge at clk as they do on the model, and the clock is propagated after it.
+# Its driving cells are held back and applied below, and its derates are kept
+# and written out for the model generator.
+rename set_driving_cell sdc_driving_cell
+rename set_timing_derate sdc_timing_derate
+set drives {}
+set derates {}
+proc set_driving_cell {args} {
+  lappend ::drives $args
+}
+proc set_timing_derate {args} {
+  lappend ::derates $args
+  sdc_timing_derate {*}$args
+}
 read_constraints $sdc
+set_propagated_clock [all_clocks]
 utl::teeStringBegin
 read_spef -corner $corner [corner_spef $results/final.spef $corner]
 set log [utl::teeStringEnd]
 if {[regexp -line {^.*(WARNING|ERROR).*$} $log complaint]} {
   fail "$complaint"
 }
+if {![llength $derates]} {
+  fail "$sdc sets no timing derate"
+}
+if {![llength $drives]} {
+  fail "$sdc sets no driving cell"
+}
 
-# REFERENCE PIN
-# The port budgets count from the clock arrival at one register, which the
-# SDC picks. Its latency moves the model's slacks into the same frame.
-set references {}
-foreach line [constraint_lines {^set_(?:input|output)_delay .*-reference_pin.*$}] {
-  if {![regexp {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} $line -> braced bare]} {
-    fail "reference pin not understood: $line"
+# Applies the SDC's driving cells to the ports that pass the filter.
+proc apply_drives {keep} {
+  foreach command $::drives {
+    set ports [lmap port [lindex $command end] {expr {[apply $keep [get_full_name $port]] ? $port : [continue]}}]
+    if {[llength $ports]} {
+      sdc_driving_cell {*}[lrange $command 0 end-1] $ports
+    }
   }
-  dict set references $braced$bare 1
 }
-if {[dict size $references] != 1} {
-  fail "expected one reference pin, found [dict size $references]"
-}
-set reference [lindex [dict keys $references] 0]
-set reference_pin [sta::find_pin $reference]
-if {$reference_pin eq "NULL"} {
-  fail "no reference pin $reference"
+
+proc register_clock {} {
+  set latest 0.0
+  set earliest 1e30
+  foreach pin [all_registers -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+  }
+  return [list $earliest $latest]
 }
 
 # SLACK AT EVERY PORT
-# Once with the SDC's derates and once without, because write_timing_model
-# leaves them out of the model.
-proc port_slack {port direction side} {
-  set through [expr {$direction eq "input" ? "-from" : "-to"}]
+# By check and by the transition at the port, first with a sharp edge at every
+# input and then with the SDC's driving cells on the data inputs. The clock
+# keeps its sharp edge in both, as the model's arcs assume.
+proc port_slack {port direction side transition} {
+  set through [expr {$direction eq "input" ? "-${transition}_from" : "-${transition}_to"}]
   set ends [find_timing_paths $through $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
     return INF
@@ -62,36 +87,22 @@ proc port_slack {port direction side} {
 }
 
 set channel [open $out/flat_$corner.txt w]
-foreach derated {1 0} {
-  if {!$derated} {
-    unset_timing_derate
+foreach command $derates {
+  puts $channel "derate $command"
+}
+foreach drive {sharp sdc} {
+  if {$drive eq "sdc"} {
+    apply_drives {{name} {expr {$name ne "clk"}}}
   }
-  set late [get_property $reference_pin arrival_max_rise]
-  set early [get_property $reference_pin arrival_min_rise]
-  puts $channel "reference $derated $reference $late $early"
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     if {$name eq "clk" || $direction ni {input output}} continue
-    puts $channel "port $derated $name $direction [port_slack $port $direction max] [port_slack $port $direction min]"
+    foreach {check side} {setup max hold min} {
+      puts $channel "port $drive $name $direction $check [port_slack $port $direction $side rise] [port_slack $port $direction $side fall]"
+    }
   }
-  puts "INFO flat $corner derated $derated: reference $reference, latency $early to $late ns"
 }
-
-# CLOCK TREE EXTREMES
-# The model's clock tree path arcs hold the same extremes with an ideal edge at
-# clk. The split is the widest gap between a register's late and early clock.
-set latest 0.0
-set earliest 1e30
-set split 0.0
-foreach pin [all_registers -clock_pins] {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  set latest [expr {max($latest, $late)}]
-  set earliest [expr {min($earliest, $early)}]
-  set split [expr {max($split, $late - $early)}]
-}
-puts $channel "tree $latest $earliest $split"
 
 # PORT EDGES
 # The largest transition that the SDC's driving cell gives at the first cells after a data input.
@@ -108,5 +119,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts $channel "edge $edge"
+
+# CLOCK EDGE
+# How much later the registers see their clock with the SDC's driving cell on clk
+# than with the sharp edge of the comparison, for the integration notes.
+lassign [register_clock] sharp_early sharp_late
+apply_drives {{name} {expr {$name eq "clk"}}}
+lassign [register_clock] driven_early driven_late
+puts $channel "clock $sharp_early $sharp_late $driven_early $driven_late"
 close $channel
-puts "INFO flat $corner tree: latency $earliest to $latest ns, split $split ns; port edge $edge ns"
+puts "INFO flat $corner: register clock $sharp_early to $sharp_late ns with a sharp edge at clk,\
+  $driven_early to $driven_late ns with the SDC's driving cell; port edge $edge ns"

@@ -6,11 +6,14 @@ proc fail {message} {
   exit 1
 }
 
-proc input {name} {
-  if {![info exists ::env($name)]} {
+proc input {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
     fail "$name is not set"
   }
-  return $::env($name)
+  return $default
 }
 
 # Runs a command and fails on any warning or error it reports.
@@ -29,8 +32,10 @@ proc quietly {what command} {
 set corner [input CHECK_CORNER]
 set views [input CHECK_VIEWS]
 set sdc [input CHECK_SDC]
-set out [input CHECK_OUT]
-file mkdir $out
+set lib [input CHECK_MODEL]
+set early_lib [input CHECK_MODEL_EARLY none]
+set slacks [input CHECK_SLACKS]
+file mkdir [file dirname $slacks]
 
 # NETLIST PORTS
 set netlist $views/ssm.v
@@ -64,30 +69,43 @@ if {[lsort $listed] ne [lsort [dict keys $declared]]} {
   fail "$netlist: the port list and the declarations differ"
 }
 
-# LIBERTY MODEL
-set lib $views/ssm_$corner.lib
-if {![file isfile $lib]} {
-  fail "no model $lib"
+# LIBERTY MODELS
+# A chip reads the late model with -max and the early one with -min. A model
+# without an early file is read for both, as write_timing_model's own is.
+set models [list $lib ssm_$corner]
+if {$early_lib ne "none"} {
+  lappend models $early_lib ssm_${corner}_early
 }
-quietly "read_liberty $lib" {read_liberty $lib}
-set library [sta::find_liberty ssm_$corner]
-if {$library eq "NULL"} {
-  fail "$lib holds no library ssm_$corner"
+foreach {file name} $models {
+  if {![file isfile $file]} {
+    fail "no model $file"
+  }
+  if {$early_lib eq "none"} {
+    quietly "read_liberty $file" {read_liberty $file}
+  } elseif {$name eq "ssm_$corner"} {
+    quietly "read_liberty -max $file" {read_liberty -max $file}
+  } else {
+    quietly "read_liberty -min $file" {read_liberty -min $file}
+  }
+  set library [sta::find_liberty $name]
+  if {$library eq "NULL"} {
+    fail "$file holds no library $name"
+  }
+  set cells [get_lib_cells $name/*]
+  if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne "ssm"} {
+    fail "$file holds [llength $cells] cells ([get_name $cells]), not the one cell ssm"
+  }
+  set cell [$library find_liberty_cell ssm]
+  set missing [lmap bit $bits {expr {[$cell find_liberty_port $bit] eq "NULL" ? $bit : [continue]}}]
+  if {[llength $missing]} {
+    fail "$file misses [llength $missing] of the netlist's [llength $bits] ports: [lrange $missing 0 9]"
+  }
+  puts "PASS check-views model $corner: $file reads clean, one cell ssm with all [llength $bits] ports"
 }
-set cells [get_lib_cells ssm_$corner/*]
-if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne "ssm"} {
-  fail "$lib holds [llength $cells] cells ([get_name $cells]), not the one cell ssm"
-}
-set cell [$library find_liberty_cell ssm]
-set missing [lmap bit $bits {expr {[$cell find_liberty_port $bit] eq "NULL" ? $bit : [continue]}}]
-if {[llength $missing]} {
-  fail "$lib misses [llength $missing] of the netlist's [llength $bits] ports: [lrange $missing 0 9]"
-}
-puts "PASS check-views model $corner: $lib reads clean, one cell ssm with all [llength $bits] ports"
 
 # WRAPPER
 # One instance of the model under ports of the same names, so the SDC applies unchanged.
-set wrapper $out/model_top_$corner.v
+set wrapper [file rootname $slacks]_top.v
 set channel [open $wrapper w]
 puts $channel "module ssm_top ([join $listed {, }]);"
 dict for {name declaration} $declared {
@@ -97,8 +115,8 @@ dict for {name declaration} $declared {
 puts $channel "  ssm block ([join [lmap name $listed {string cat . $name ( $name )}] {, }]);"
 puts $channel "endmodule"
 close $channel
-foreach lib [dict get $corner_libs $corner] {
-  read_liberty $lib
+foreach kit_lib [dict get $corner_libs $corner] {
+  read_liberty $kit_lib
 }
 quietly "link $wrapper" {
   read_verilog $wrapper
@@ -108,15 +126,23 @@ quietly "link $wrapper" {
 # CONSTRAINTS
 # The clock tree is inside the model's arcs. The clock is propagated here
 # without clock_tree_built, so the SDC counts the budgets from the edge at the
-# clk port, and the comparison moves them to the flat reference register.
-# write_timing_model leaves the derates out, so they are removed here as on the flat side.
+# clk port, as the flat run does. The driving cells are held back as there.
+# The model carries the block's derates, so the SDC's are set to 1 on the
+# instance, as the chip must do.
+rename set_driving_cell sdc_driving_cell
+set drives {}
+proc set_driving_cell {args} {
+  lappend ::drives $args
+}
 quietly "read_sdc $sdc" {read_sdc $sdc}
 set_propagated_clock [all_clocks]
-unset_timing_derate
+foreach side {-early -late} {
+  set_timing_derate $side -cell_delay 1.0 [get_cells block]
+}
 
 # SLACK AT EVERY PORT
-proc port_slack {port direction side} {
-  set through [expr {$direction eq "input" ? "-from" : "-to"}]
+proc port_slack {port direction side transition} {
+  set through [expr {$direction eq "input" ? "-${transition}_from" : "-${transition}_to"}]
   set ends [find_timing_paths $through $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
     return INF
@@ -124,14 +150,49 @@ proc port_slack {port direction side} {
   return [format %.4f [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
 
-# The clock line is read after the slacks, once the timing is up to date.
-set channel [open $out/model_$corner.txt w]
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name eq "clk"} continue
-  set direction [get_property $port direction]
-  puts $channel "port $name $direction [port_slack $port $direction max] [port_slack $port $direction min]"
+set channel [open $slacks w]
+foreach drive {sharp sdc} {
+  if {$drive eq "sdc"} {
+    foreach command $drives {
+      set ports [lmap port [lindex $command end] {expr {[get_full_name $port] eq "clk" ? [continue] : $port}}]
+      sdc_driving_cell {*}[lrange $command 0 end-1] $ports
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    set direction [get_property $port direction]
+    foreach {check side} {setup max hold min} {
+      puts $channel "port $drive $name $direction $check [port_slack $port $direction $side rise] [port_slack $port $direction $side fall]"
+    }
+  }
 }
+
+# CLOCK TO OUTPUT
+# The clock edge at clk is sharp, so the arrival at an output pin of the model is
+# its table's delay at the port's load.
 set clock_pin [sta::find_pin block/clk]
+foreach value [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]] {
+  if {abs($value) > 1e-6} {
+    fail "the clock reaches block/clk at $value ns, not at 0"
+  }
+}
+foreach port [all_outputs] {
+  set pin [sta::find_pin block/[get_full_name $port]]
+  set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    format %.5f [get_property $pin $property]
+  }]
+  puts $channel "arrival [get_full_name $port] $arrivals"
+}
+
+# CLOCK PIN
+# The arrival at block/clk with the SDC's driving cell on clk, which the check
+# compares with the flat block's registers.
+foreach command $drives {
+  set ports [lmap port [lindex $command end] {expr {[get_full_name $port] eq "clk" ? $port : [continue]}}]
+  if {[llength $ports]} {
+    sdc_driving_cell {*}[lrange $command 0 end-1] $ports
+  }
+}
 puts $channel "clock [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]"
 close $channel
