@@ -48,6 +48,8 @@ def read_slacks(path, flat):
 
 flat, _, derate_commands = read_slacks(arguments.flat, True)
 model, arrivals, _ = read_slacks(arguments.model, False)
+if not flat or not model or not derate_commands:
+    stop("a slack file holds no port or the block no derate")
 
 # DERATES
 # Only design-wide cell and net derates are expected. The load slope of an
