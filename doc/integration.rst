@@ -155,28 +155,30 @@ Views
 ``make views`` writes revision A's views to ``build/views/reva``, and
 ``make views-revb`` revision B's to ``build/views/revb``.
 
-=================  ==========================================================
-File               Use
-=================  ==========================================================
-``ssm.gds``        layout, to be merged into the chip's GDS
-``ssm.lef``        abstract for placement and routing (pins, obstructions
-                   on Metal1 to TopMetal1)
-``ssm_slow.lib``   timing model at 1.08 V, 125 C, for setup
-``ssm_fast.lib``   timing model at 1.32 V, -40 C, for hold
-``ssm.v``          gate-level netlist of the routed block
-``ssm.spef``       nominal extracted parasitics of the routed block, to be
-                   scaled by the chip's corners (1.12 for slow, 0.88 for
-                   fast capacitance) for flat timing
-``ssm_func.sdc``   function mode constraints as read by OpenSTA on the
-                   routed block, with every port budget referenced to its
-                   register clock pin
-``ssm_shift.sdc``  the same for scan shift mode
-=================  ==========================================================
+======================  ====================================================
+File                    Use
+======================  ====================================================
+``ssm.gds``             layout, to be merged into the chip's GDS
+``ssm.lef``             abstract for placement and routing (pins,
+                        obstructions on Metal1 to TopMetal1)
+``ssm_slow.lib``        late timing model at 1.08 V, 125 C
+``ssm_slow_early.lib``  early timing model at 1.08 V, 125 C
+``ssm_fast.lib``        late timing model at 1.32 V, -40 C
+``ssm_fast_early.lib``  early timing model at 1.32 V, -40 C
+``ssm.v``               gate-level netlist of the routed block
+``ssm.spef``            nominal extracted parasitics of the routed block, to
+                        be scaled by the chip's corners (1.12 for slow, 0.88
+                        for fast capacitance) for flat timing
+``ssm_func.sdc``        function mode constraints as read by OpenSTA on the
+                        routed block, with every port budget referenced to
+                        its register clock pin
+``ssm_shift.sdc``       the same for scan shift mode
+======================  ====================================================
 
-For chip timing with the models, read the Liberty view of the corner, not
-the netlist. For flat timing, read ``ssm.v`` with ``ssm.spef``.
-``make check-views`` reads every view back and times each model against the
-flat block.
+For chip timing with the models, read the late and the early Liberty view of
+the corner (see Timing models), not the netlist. For flat timing, read
+``ssm.v`` with ``ssm.spef``. ``make check-views`` reads every view back and
+times each corner's models against the flat block with its derates.
 
 Revision A and revision B
 -------------------------
@@ -203,124 +205,187 @@ clock arrivals differ by the wire delay of that route (mean register arrival 2.7
 Timing models
 -------------
 
-The block comes with a timing model at the slow and at the fast corner. Each
-holds one cell ``ssm`` written by OpenSTA's ``write_timing_model`` from the
-routed database with its extracted parasitics, in function mode, in a session
-with only that corner's libraries loaded. The cell has these arcs:
+The block comes with a late and an early timing model at the slow and at the
+fast corner (``ssm_slow.lib``, ``ssm_slow_early.lib``, ``ssm_fast.lib``,
+``ssm_fast_early.lib``). Each holds one cell ``ssm``, which describes function
+mode only, with ``scan_en`` held low. The clock tree is folded into every arc,
+so all of them count from the edge at the ``clk`` pin.
 
 =========  ==========================================================
 Pin        Arcs
 =========  ==========================================================
-inputs     setup and hold against the rising edge of ``clk``, scalar
-outputs    one clock-to-output table over load (1 fF to 300 fF)
-``clk``    earliest and latest clock arrival at a register
+inputs     setup and hold against the rising edge of ``clk``, scalar,
+           one value for each data edge, the same in both models
+outputs    clock-to-output table over load (1 fF to 300 fF) for each
+           edge, with the late delay in the late model and the early
+           delay in the early model
+``clk``    earliest and latest clock arrival at a register, nominal
 =========  ==========================================================
 
-The clock tree is folded into every arc, so all of them count from the edge
-at the ``clk`` pin. The models describe function mode only, with ``scan_en``
-held low.
+The models carry the block's own 5% of on-chip variation, so that no port's
+setup or hold slack is larger with them than on the flat block with its
+derates (Check against the flat block).
+
+How the models are made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA's ``write_timing_model`` writes a model of each corner from the
+routed database with its extracted parasitics, in function mode, in a session
+with only that corner's libraries loaded. That model holds nominal delays,
+because OpenSTA leaves ``set_timing_derate`` out of it, and each of its
+outputs has one table for the early and the late path, which holds the late
+delay. ``scripts/write_models.py`` makes the two hand-off models from it:
+
+* The flat block and the raw model are timed at the corner as the check
+  below times them, at every port, for setup and hold and for a rising and
+  a falling edge at the port, once with a sharp edge at every input and
+  once with the constraints' driving cells on the data inputs.
+* For each port, check and edge we take how much the raw model's slack
+  exceeds the block's, in the drive where it exceeds it most. That amount,
+  if positive, and a guard of 2 ps are added to the setup or hold constraint
+  of an input, added to the late clock-to-output table of an output, or
+  taken from its early table.
+* The slope of the output tables over load is scaled by the derates (1.05
+  late, 0.95 early) about the delay at the constraints' 30 fF, because the
+  derate acts on the output stage at every load and the shortfall is measured
+  at one.
+
+``make views`` runs these steps for revision A and ``make views-revb`` for
+revision B, from the routed database in the build folder. The raw models,
+the slacks and each port's addition (``added_slow.txt``,
+``added_fast.txt``) are kept in ``build/views/<revision>/model``.
+
+Reading the models at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip reads both models of a corner, the late one for setup and the early
+one for hold, and sets its own cell derate to 1 on the block's instance
+(``u_ssm`` here), because the models already hold the block's variation:
+
+.. code-block:: tcl
+
+   read_liberty -max ssm_fast.lib
+   read_liberty -min ssm_fast_early.lib
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_ssm]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_ssm]
+
+OpenSTA then takes the setup checks and the late clock-to-output delays from
+the late model, and the hold checks and the early delays from the early
+model. A chip derate left on the instance makes the clock-to-output delays
+more pessimistic and changes no check. The late model read alone for both
+still holds every input check, but its output delays are the late ones. Hold
+at the outputs is then optimistic by the gap between the late and the early
+table, up to 0.43 ns at the slow corner and 0.19 ns at the fast corner (R20),
+so the early model must never be left out.
+
+The clock uncertainty is not part of the models. Revision B's 60 ps of hold
+uncertainty is applied at the chip like revision A's 40 ps.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model is written with an ideal edge at every port, because a driving
-cell in the constraints would be counted into every arc (about 25 ps). The
-block's clock tree is slower behind a slow edge at ``clk``. With the
-constraints' driving cell on ``clk`` (a 0.41 ns transition at the slow
-corner) the flat block's registers see their clock 90 to 96 ps later than
-the model's clock arcs and the driving cell's own delay add up to at the
-slow corner, and 2 to 5 ps later at the fast corner. The chip should drive ``clk`` with a sharp edge, or add this
-delay.
+The clock tree arcs assume a sharp edge at ``clk``, and the block's clock tree
+is slower behind a slow edge. With the constraints' driving cell on ``clk``
+(a 0.41 ns transition at the slow corner) the registers see their clock 53 to
+58 ps later than the driving cell's delay to the model's ``clk`` pin accounts
+for at the slow corner, and 15 to 17 ps later at the fast corner (R20). The
+chip should drive ``clk`` with a sharp edge, or cover this delay with hold
+margin at the block's inputs. No other hold cover is needed at the block's
+inputs.
 
-The model holds nominal delays. OpenSTA leaves ``set_timing_derate`` out of
-the model (a model written with and without the derates is the same file),
-so the block's own 5% of on-chip variation is missing. At the chip, a cell
-derate reaches the clock-to-output arcs but not the setup and hold arcs of
-the inputs, which are checks. The last column of the table below gives how
-much the model overstates a port's slack against the flat block with its
-derates. At the fast corner the input hold slack is overstated by up to
-73 ps (R20), which the chip must cover with hold margin at the block's inputs.
-
-Each output has one delay table for both the early and the late path, and it
-holds the late delay. Hold at an output is therefore optimistic by up to the
-largest gap between a register's late and early clock, 71 ps at the slow
-corner and 47 ps at the fast corner.
-
-The clock uncertainty is not part of the model. Revision B's 60 ps of hold
-uncertainty is applied at the chip like revision A's 40 ps, and both
-revisions' models differ only where their databases differ.
+The input checks are scalar. They hold for any data edge from a sharp one to
+the constraints' driving cell, since both drives were measured. A data edge
+slower than that makes setup at the inputs worse than the model gives.
 
 Check against the flat block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` times the model of each corner as the one instance of a
-wrapper netlist, with the function mode's constraints: the same clock,
-uncertainty, port budgets, loads and driving cells. The flat block is timed
-at the same corner from its database and SPEF with the same constraints.
-Both sides drop the derates for the comparison, because the model has none.
-At every port we compare the worst setup and the worst hold slack.
+``make check-views`` times each corner's pair of models as the one instance
+of a wrapper netlist, read with ``-max`` and ``-min`` and with a derate of 1
+on the instance, as the chip reads them. The flat block is timed at the same
+corner from its database and SPEF. Both sides take the function mode's
+constraints with their clock, uncertainty, port budgets, loads and derates,
+as sign-off times the block, and differ from sign-off in two points:
 
-The constraints count the port budgets from the clock at one register near
-the mean arrival. The flat run has that register, and the model run counts
-from the edge at ``clk`` instead. The model's slacks are therefore moved by
-the model's own latency to that register, which is the flat latency less the
-clock edge shift above. We measure the shift on each corner as the flat
-block's earliest and latest register clock arrival less the arrival at the
-model's ``clk`` pin and the model's clock tree arcs.
+* The constraints are read before the clock is propagated, so every port
+  budget counts from the edge at ``clk`` rather than from the reference
+  register. The two sides' slacks then compare with no shift between them.
+* ``clk`` has a sharp edge, as the model assumes. The data inputs are timed
+  once with a sharp edge and once with the constraints' driving cells.
 
-What remains between the two sides sets the tolerance:
+Every port is compared by check and by edge in both drives, 2,760 slacks a
+corner. The check fails where the model's slack is larger than the block's
+by more than the allowance, or smaller by more than the bound. It also fails
+when an early model differs from its late model in anything but the
+clock-to-output delays, so that the late model read alone still holds the
+input hold checks.
 
-* The data inputs carry the ideal-edge assumption too. The driving cell's
-  transition at the first cells after an input (at most 90 ps slow, 38 ps
-  fast) slows them by the buffers' delay slope against input transition,
-  taken from the first step of the kit's ``sg13g2_buf_16`` table: 0.57 ps
-  per ps slow, 0.37 ps per ps fast.
-* The clock edge shift differs between the earliest and the latest register
-  (6 ps slow, 3 ps fast), and only its value at the extremes is known.
-* The port driver sees the model's pin capacitance as one lumped load
-  rather than the routed net, for which we allow 5 ps. Interpolating the
-  output tables at the 30 fF port load is below 0.1 ps.
+The generator sets each port's slack on the model to the block's less the
+guard, in the drive where the raw model was kindest, so the allowance on the
+kind side is rounding alone. Slacks are written to 0.1 ps and model values
+to 0.01 ps, and the changed tables interpolate exactly, because the input
+constraints are scalar and the output tables are shifted and scaled about
+the delay at the check's load. In the other drive an input can be more
+pessimistic by what the drive does inside the block and not at the model's
+pin:
+
+* The driving cell's transition at the first cells after an input (at most
+  98 ps slow and 43 ps fast, R20) slows them by the buffers' delay slope
+  against input transition, taken from the first step of the kit's
+  ``sg13g2_buf_16`` table: 0.57 ps per ps slow, 0.37 ps per ps fast.
+* The driving cell sees the model's pin capacitance as one lumped load rather
+  than the routed net, for which we allow 5 ps.
+
+The outputs do not depend on the input drive, so their bound is the guard
+and the rounding.
 
 ==============================  ======  ======
 Term                            Slow    Fast
 ==============================  ======  ======
-Data input edge                 51 ps   14 ps
-Spread of the clock edge shift  6 ps    3 ps
-Port driver and interpolation   5 ps    5 ps
-Tolerance                       62 ps   22 ps
-Output hold, one table          71 ps   47 ps
+Rounding (kind side allowance)  1 ps    1 ps
+Guard of the generator          2 ps    2 ps
+Data input edge                 56 ps   16 ps
+Port driver                     5 ps    5 ps
+Bound at the outputs            3 ps    3 ps
+Bound at the inputs             64 ps   24 ps
 ==============================  ======  ======
 
-The check computes the first two terms and the output hold allowance from
-each run, so they follow the database. The output hold allowance is added
-only on the optimistic side.
+The figures are R20's. The check computes the data input edge from each run,
+so the bound at the inputs follows the database (63 ps slow on R22's block).
 
-Results on R20's routed block were within the tolerance at every port
-(``make check-views``). Every figure is in ns, and each is the group's worst
-value, except the largest difference at one port and the largest
-overstatement against the derated block.
+Results
+~~~~~~~
 
-==========  ======  =====  ======  ======  ===========  =============
-Ports       Corner  Check  Model   Flat    Port diff.   Against OCV
-==========  ======  =====  ======  ======  ===========  =============
-west in     slow    setup  2.685   2.642   +0.045       +0.207
-west in     slow    hold   0.464   0.495   -0.036       +0.125
-south in    slow    setup  3.168   3.128   +0.047       +0.238
-south in    slow    hold   0.432   0.469   -0.039       +0.156
-north in    slow    setup  3.233   3.194   +0.041       +0.224
-north in    slow    hold   0.508   0.540   -0.032       +0.150
-east out    slow    setup  2.631   2.631   +0.002       +0.198
-east out    slow    hold   0.611   0.612   -0.002       +0.194
-north out   slow    setup  2.199   2.197   +0.002       +0.221
-north out   slow    hold   0.561   0.561   -0.001       +0.215
-west in     fast    setup  3.196   3.186   +0.011       +0.081
-west in     fast    hold   0.174   0.182   -0.009       +0.061
-south in    fast    setup  3.846   3.836   +0.013       +0.094
-south in    fast    hold   0.122   0.133   -0.011       +0.073
-north in    fast    setup  3.905   3.894   +0.011       +0.090
-north in    fast    hold   0.181   0.190   -0.009       +0.070
-east out    fast    setup  3.399   3.399   +0.001       +0.085
-east out    fast    hold   0.226   0.226   -0.001       +0.083
-north out   fast    setup  3.182   3.181   +0.001       +0.096
-north out   fast    hold   0.215   0.215   -0.001       +0.094
-==========  ======  =====  ======  ======  ===========  =============
+Every port passed the check at both corners on R20's routed block (revision
+A, ``make check-views``) and on R22's routed block (revision B,
+``make check-views-revb``). The table gives each port group's figures in ps.
+The raw column is the most that ``write_timing_model``'s model overstated a
+slack against the derated block, at any port, edge and drive of the group.
+The largest and the smallest column are the hand-off models' slack less the
+block's, over both drives, which must lie between the 1 ps allowance and the
+bound.
+
+=========  ======  =====  =====  =========  ==========  =====  =========  ==========
+Ports      Corner  Check  A raw  A largest  A smallest  B raw  B largest  B smallest
+=========  ======  =====  =====  =========  ==========  =====  =========  ==========
+west in    slow    setup  +200   -1.9       -51.1       +201   -1.9       -51.1
+west in    slow    hold   +153   -1.9       -46.5       +153   -1.9       -46.5
+south in   slow    setup  +230   -2.0       -51.8       +230   -1.9       -55.7
+south in   slow    hold   +183   -1.9       -47.0       +184   -1.9       -50.5
+north in   slow    setup  +216   -2.0       -47.9       +216   -2.0       -47.8
+north in   slow    hold   +174   -2.0       -43.5       +173   -2.0       -43.6
+east out   slow    setup  +192   -1.9       -2.1        +193   -1.9       -2.1
+east out   slow    hold   +192   -1.9       -2.1        +192   -1.9       -2.1
+north out  slow    setup  +214   -2.0       -2.0        +213   -2.0       -2.0
+north out  slow    hold   +214   -2.0       -2.0        +213   -2.0       -2.0
+west in    fast    setup  +79    -1.9       -14.2       +79    -2.0       -14.2
+west in    fast    hold   +67    -1.9       -13.0       +67    -1.9       -13.1
+south in   fast    setup  +91    -2.0       -15.9       +91    -1.9       -16.7
+south in   fast    hold   +79    -1.9       -14.6       +80    -1.9       -15.2
+north in   fast    setup  +87    -2.0       -14.8       +87    -2.0       -14.9
+north in   fast    hold   +76    -1.9       -13.6       +76    -1.9       -13.7
+east out   fast    setup  +82    -2.0       -2.0        +83    -1.9       -2.1
+east out   fast    hold   +82    -1.9       -2.1        +82    -1.9       -2.1
+north out  fast    setup  +93    -1.9       -2.0        +93    -2.0       -2.0
+north out  fast    hold   +93    -2.0       -2.0        +92    -2.0       -2.0
+=========  ======  =====  =====  =========  ==========  =====  =========  ==========
