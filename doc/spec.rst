@@ -461,10 +461,25 @@ revision A's signed-off routed database (``flow/eco_revb.tcl``), with setup
 still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
 ``ssm_revb_shift.sdc``) add only those two values to revision A's.
 
-* The ECO repairs transition, then hold, then setup. Cells already placed
-  are locked through the route, so that only new and resized cells move.
-  A second round repeats the repair on the extracted first route, because
-  the first judged the nets that it changed from placement estimates.
+* The ECO (``flow/eco_revb.tcl``) repairs transition, then hold, then
+  setup, with the resizer. A final stage (``flow/eco_revb_final.tcl``) then
+  works in rounds on the extraction alone: each round gives every driver of
+  a net with a pin over 0.58 ns a larger size, or a ``sg13g2_buf_4`` where
+  the cell has no larger size or is a register, puts a buffer in front of
+  every hold endpoint under 0, and routes what it changed. It ends when
+  nothing is left and stops when a round does not lower the count.
+* Only the nets of new, resized or moved cells are routed again. Every other
+  net keeps its wire, so an ECO round cannot move the timing of a net that it
+  did not touch (R20 to R22, when every net was routed again, moved some
+  untouched nets by up to 258 ps of transition). Before each route, path
+  ends that the router wrote with a zero extension at an SRAM pin or a port
+  are written as ordinary ends half a width inside, which draws the same
+  metal and lets the router read the wire back (DRT-1010).
+* Cells of revision A move at most 8 sites along their row and one row
+  across. A resize that does not fit within that is taken back, and in the
+  final stage becomes a buffer. New cells go to the nearest free site
+  within 130 um of where the repair put them, which the buffers that the
+  resizer places on an SRAM need.
 * The SRAMs, the pins and pin order, the outline, the clock tree, the power
   grid and the scan chains stay as revision A built them. Sign-off's
   ``[frozen]`` table holds the ports, pins, outline, clock tree, logic and
@@ -472,11 +487,6 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
   SRAM places and the order of every scan chain.
 * At most 3% of the instances may be added, resized or moved, which
   ``signoff/ssm_revb.toml`` holds as a goal.
-* Only the nets of changed cells get a new global route. Every signal net
-  is then routed in detail again along its guides, since the router cannot
-  read back its own off-grid jogs at SRAM pins and ports (DRT-1010). The
-  untouched nets keep their guides, so their timing moves little. Revision
-  A's ECO routes the same way.
 * Sign-off's equivalence and RTL checks compare revision B's netlist with
   revision A's RTL, which proves that the ECO changed no function.
 

@@ -5,6 +5,7 @@ source flow/eco_common.tcl
 source flow/eco_revb_common.tcl
 load_stage $results/final.odb $repair_corners
 set block [ord::get_db_block]
+puts "zero extensions taken off [strip_zero_extensions $revb_results/wires_start.def] nets"
 
 set ::clock_tree_built 1
 read_constraints $revb_func_sdc
@@ -30,7 +31,7 @@ puts "[llength $held_nets] clock and scan enable nets held"
 
 # EXTRACTED PARASITICS
 # Nets that repair changes are estimated as at placement (EST-0027, R15).
-extract_corners $revb_results/start.spef $repair_corners
+extract_apart start $repair_corners
 est::set_parasitics_src placement
 set before [format "before_repair       setup %.3f ns slow, hold %.3f ns fast, %d slew violations" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::max_slew_violation_count]]
@@ -51,7 +52,7 @@ repair_design -slew_margin $revb_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $revb_hold_margin
 repair_timing -setup -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
-lassign [legalize_within_bound $placed $revb_reports/eco_revb_moves_1.txt] largest largest_cell reverted
+lassign [legalize_within_bound $placed $revb_reports/eco_revb_moves_1.txt] moves reverted
 # Antenna repair may need a diode on a held net, so the hold ends here.
 foreach net $held_nets {
   $net setDoNotTouch 0
@@ -63,8 +64,10 @@ step repair_1
 lassign [route_touched_nets $placed 1] routed markers antenna_nets
 write_revb_results 6_eco_revb
 
+if {$markers > 0} {
+  fail "$markers router markers, listed in $revb_reports/eco_revb_drc_1*.rpt"
+}
 revb_summary eco_revb $start_cells [list $before \
-  [format "round_1             %d nets routed, %d resizes taken back, largest move %.2f um (%s)" \
-    $routed [llength $reverted] $largest $largest_cell] \
+  [format "round_1             %d nets routed, %d resizes taken back, %s" $routed [llength $reverted] $moves] \
   [format "router_markers      %d" $markers] \
   [format "antenna_nets        %d" $antenna_nets]]

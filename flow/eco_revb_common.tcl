@@ -5,37 +5,56 @@ set revb_threads 8
 set_thread_count $revb_threads
 set revb_results build/flow_revb
 set revb_reports $revb_results/reports
-file mkdir $revb_reports
+file mkdir $revb_reports $revb_results/logs
 set reports $revb_reports
 set step_file $reports/${stage}_steps.txt
 close [open $step_file w]
 
 # The transition that the extraction rounds repair to, below the SDC's 0.6 ns.
-# Kept wires move the slew of an untouched net by at most 6 ps (R23, against
-# 258 ps when every net was routed again), so 20 ps covers it and the step from
-# the repair's estimate to the routed net.
+# With every net routed again, untouched nets rose by up to 258 ps (R20 to
+# R21), which no margin within the 3% goal absorbs. With kept wires only the
+# router's work beside the changed nets moves them, and the rounds go on
+# until no pin is over the target.
 set revb_max_transition 0.6         ;# ns, as in the SDC
 set revb_slew_target 0.58           ;# ns
 
 # No cell of revision A moves further than 8 sites (3.84 um) along its row or
 # one row (3.78 um) across. A net then changes by under 8 um of wire, about
 # 1.5 fF, which moves no neighbour's slew or hold by more than a few ps. A
-# resized cell that does not fit within that keeps its size. A new cell goes
-# where there is room within 20 sites and 2 rows of the place that the repair
-# chose, since its nets are new and the next extraction reads them. The placer
-# takes whole microns and rounds them down to sites and rows.
+# resized cell that does not fit within that keeps its size. The placer takes
+# whole microns and rounds them down to sites and rows.
 set revb_displacement {3.84 3.78}       ;# um
 set revb_placer_displacement {4 4}      ;# um, 8 sites and 1 row
-set revb_new_displacement {10.08 11.34} ;# um, with a site and a row for the snap to the grid
+
+# A new cell's nets are new, and the next extraction reads them, so it goes
+# where there is room: within the same bound if it can, then within 20 sites
+# and 2 rows. The repair puts some buffers on an SRAM or in a full row (36 of
+# 195 in R23), and those go to the nearest free site, which can lie beyond the
+# far edge of the SRAM and its halos, up to 130 um from where they were put.
 set revb_placer_new_displacement {10 8} ;# um, 20 sites and 2 rows
-# The repair puts some buffers on an SRAM or in a full row (36 of 195 in R23).
-# They go to the nearest free site, which for one on an SRAM can lie beyond
-# the far edge of the SRAM and its halos, up to 130 um away.
 set revb_blocked_displacement {130 130} ;# um
 set revb_blocked_bound {130.48 133.78}  ;# um, with a site and a row for the snap
 
-# Extraction rounds before the stage gives up.
+# Extraction rounds before the stage gives up, and the router's iterations in
+# each detailed route.
 set revb_max_rounds 6
+set revb_route_iterations 10
+
+# Extraction in a session of its own. The extractor puts every wire of the
+# database in its own order, which the router then reads wrongly (409,714
+# markers on kept wires in R23), so this session's wires are never extracted.
+proc extract_apart {name corners} {
+  global revb_results revb_threads
+  set copy $revb_results/$name.odb
+  set spef $revb_results/$name.spef
+  write_db $copy
+  if {[catch {exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef THREADS=$revb_threads \
+      openroad -no_init -exit flow/eco_revb_extract.tcl > $revb_results/logs/extract_$name.log 2>@1} message]} {
+    fail "extraction of $name failed, log in $revb_results/logs/extract_$name.log"
+  }
+  file delete $copy
+  read_corner_parasitics $spef $corners
+}
 
 # Every CORE cell as name -> {master x y}.
 proc cell_places {} {
@@ -115,10 +134,10 @@ proc legalize_only {names bound requested} {
 
 # Legalization within the displacement bounds. The places that the repair
 # chose are taken just before, so a new cell is measured from where it was put
-# and an old one from where it stood. Returns the largest move in um and the
-# cells whose resize was taken back.
+# and an old one from where it stood. Returns the largest moves and the cells
+# whose resize was taken back.
 proc legalize_within_bound {placed report} {
-  global block revb_displacement revb_placer_displacement revb_new_displacement revb_placer_new_displacement \
+  global block revb_displacement revb_placer_displacement revb_placer_new_displacement \
     revb_blocked_displacement revb_blocked_bound
   set db [ord::get_db]
   set requested [cell_places]
@@ -129,7 +148,6 @@ proc legalize_within_bound {placed report} {
   # that still do not fit are then placed with the wider bound, every other
   # cell held where it is, and those left over with the widest.
   set reverted {}
-  set blocked [dict create]
   set late {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -168,9 +186,6 @@ proc legalize_within_bound {placed report} {
     set late [legalize_only $late $revb_placer_new_displacement $requested]
   }
   if {[llength $late]} {
-    foreach name $late {
-      dict set blocked $name 1
-    }
     puts "[llength $late] new cells placed with the widest bound"
     set late [legalize_only $late $revb_blocked_displacement $requested]
     if {[llength $late]} {
@@ -180,8 +195,7 @@ proc legalize_within_bound {placed report} {
   check_placement
 
   set dbu [$block getDbUnitsPerMicron]
-  set largest 0.0
-  set largest_cell ""
+  set largest [dict create old {0.0 {}} new {0.0 {}}]
   set too_far {}
   set channel [open $report w]
   foreach inst [$block getInsts] {
@@ -193,17 +207,15 @@ proc legalize_within_bound {placed report} {
     set dx [expr {abs($new_x - $x) / double($dbu)}]
     set dy [expr {abs($new_y - $y) / double($dbu)}]
     if {$dx == 0 && $dy == 0} continue
-    puts $channel [format "%-60s %8.2f %8.2f" $name $dx $dy]
-    if {$dx + $dy > $largest} {
-      set largest [expr {$dx + $dy}]
-      set largest_cell $name
+    set kind [expr {[dict exists $placed $name] ? "old" : "new"}]
+    puts $channel [format "%-60s %s %8.2f %8.2f" $name $kind $dx $dy]
+    if {$dx + $dy > [lindex [dict get $largest $kind] 0]} {
+      dict set largest $kind [list [expr {$dx + $dy}] $name]
     }
-    if {[dict exists $placed $name]} {
+    if {$kind eq "old"} {
       lassign $revb_displacement bound_x bound_y
-    } elseif {[dict exists $blocked $name]} {
-      lassign $revb_blocked_bound bound_x bound_y
     } else {
-      lassign $revb_new_displacement bound_x bound_y
+      lassign $revb_blocked_bound bound_x bound_y
     }
     if {$dx > $bound_x + 1e-6 || $dy > $bound_y + 1e-6} {
       lappend too_far "$name ($dx um, $dy um)"
@@ -213,39 +225,208 @@ proc legalize_within_bound {placed report} {
   if {[llength $too_far]} {
     fail "[llength $too_far] cells moved beyond the bound: [join [lrange $too_far 0 9] {, }]"
   }
-  puts [format "largest displacement %.2f um (%s)" $largest $largest_cell]
-  return [list $largest $largest_cell $reverted]
+  lassign [dict get $largest old] old old_cell
+  lassign [dict get $largest new] new new_cell
+  set moves [format "largest move %.2f um of a revision A cell (%s), %.2f um of a new cell (%s)" $old $old_cell $new $new_cell]
+  puts $moves
+  return [list $moves $reverted]
+}
+
+# Paths that start or end on a pin edge with a zero extension, which the router
+# cannot read back (DRT-1010, R19). Each such point is moved half a wire width
+# along its segment, and the extension taken off, which draws the same metal.
+# The values of RECT patches are read from a DEF of the block, since the
+# decoder does not return them to Tcl. It runs on the router's own wires, on
+# loading and after each route, before an incremental global route has
+# written into them.
+proc strip_zero_extensions {def_file} {
+  global block
+  write_def $def_file
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  file delete $def_file
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $start]
+  set rects [dict create]
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)} $entry]} continue
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    dict set rects $name [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry]
+  }
+
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  dict for {name found} $rects {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "net $name of the DEF not in the database"
+    }
+    set wire [$net getWire]
+    set ops {}
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+      switch $op {
+        0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+        1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+        4 { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+        5 { lappend ops [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+        6 { lappend ops [list via [$decoder getVia] [$decoder getJunctionId]] }
+        7 { lappend ops [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
+        8 {
+          set found [lassign $found match x0 y0 x1 y1]
+          if {$match eq ""} {
+            fail "net $name: more RECT patches in the database than in the DEF"
+          }
+          lappend ops [list rect $x0 $y0 $x1 $y1]
+        }
+        9 { lappend ops [list iterm [$decoder getITerm]] }
+        10 { lappend ops [list bterm [$decoder getBTerm]] }
+        11 { lappend ops [list rule [$decoder getRule]] }
+        default { fail "net $name: wire opcode $op not handled" }
+      }
+    }
+    if {[llength $found]} {
+      fail "net $name: fewer RECT patches in the database than in the DEF"
+    }
+
+    # The zero extension becomes an ordinary end, half a width inside.
+    set junctions {}
+    foreach op $ops {
+      if {[lindex $op 0] eq "junction"} {
+        lappend junctions [lindex $op 1]
+      }
+    }
+    set count [llength $ops]
+    for {set index 0} {$index < $count} {incr index} {
+      set op [lindex $ops $index]
+      if {[lindex $op 0] ne "point_ext" || [lindex $op 3] != 0} continue
+      lassign $op kind x y ext id
+      if {$id in $junctions} {
+        fail "net $name: a path starts at the zero extension at ($x, $y)"
+      }
+      # The other end of its segment, past any pin connections.
+      set other ""
+      foreach step {1 -1} {
+        for {set near [expr {$index + $step}]} {$near >= 0 && $near < $count} {incr near $step} {
+          set kind [lindex $ops $near 0]
+          if {$kind in {point point_ext}} {
+            set other [lrange [lindex $ops $near] 1 2]
+          }
+          if {$kind ni {iterm bterm rule}} break
+        }
+        if {$other ne ""} break
+      }
+      if {$other eq ""} {
+        fail "net $name: the zero extension at ($x, $y) is not on a segment: [lrange $ops [expr {$index - 2}] [expr {$index + 2}]]"
+      }
+      lassign $other other_x other_y
+      set layer ""
+      for {set back $index} {$back >= 0} {incr back -1} {
+        if {[lindex $ops $back 0] eq "path"} {
+          set layer [lindex $ops $back 1]
+          break
+        }
+      }
+      if {$layer eq ""} {
+        fail "net $name: no layer for the zero extension at ($x, $y)"
+      }
+      set half [expr {[$layer getWidth] / 2}]
+      set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$length <= $half} {
+        fail "net $name: the segment at ($x, $y) is shorter than half its width"
+      }
+      set x [expr {$x + $half * (($other_x > $x) - ($other_x < $x))}]
+      set y [expr {$y + $half * (($other_y > $y) - ($other_y < $y))}]
+      lset ops $index [list point $x $y $id]
+    }
+
+    # Junction numbers count the new encoding's points and vias.
+    set renumber [dict create]
+    $encoder begin $wire
+    set count [llength $ops]
+    for {set index 0} {$index < $count} {incr index} {
+      set op [lindex $ops $index]
+      set rule ""
+      if {[lindex $ops [expr {$index + 1}] 0] eq "rule"} {
+        set rule [lindex $ops [expr {$index + 1}] 1]
+      }
+      switch [lindex $op 0] {
+        path {
+          if {$rule ne ""} {
+            $encoder newPath [lindex $op 1] [lindex $op 2] $rule
+          } else {
+            $encoder newPath [lindex $op 1] [lindex $op 2]
+          }
+        }
+        junction {
+          if {![dict exists $renumber [lindex $op 1]]} {
+            fail "net $name: junction [lindex $op 1] before its point"
+          }
+          if {$rule ne ""} {
+            $encoder newPath [dict get $renumber [lindex $op 1]] [lindex $op 2] $rule
+          } else {
+            $encoder newPath [dict get $renumber [lindex $op 1]] [lindex $op 2]
+          }
+        }
+        point { dict set renumber [lindex $op 3] [$encoder addPoint [lindex $op 1] [lindex $op 2]] }
+        point_ext { dict set renumber [lindex $op 4] [$encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3]] }
+        via { dict set renumber [lindex $op 2] [$encoder addVia [lindex $op 1]] }
+        tech_via { dict set renumber [lindex $op 2] [$encoder addTechVia [lindex $op 1]] }
+        rect { $encoder addRect {*}[lrange $op 1 4] }
+        iterm { $encoder addITerm [lindex $op 1] }
+        bterm { $encoder addBTerm [lindex $op 1] }
+        rule {}
+      }
+    }
+    $encoder end
+  }
+  return [dict size $rects]
+}
+
+# Detailed route with a limit on the router's iterations, and up to two rounds
+# of antenna repair, returning markers and antenna nets. Markers that the
+# router leaves on kept wires, which have no guides, do not clear with more
+# iterations (about 200 from the 10th to the 64th, R23), so the nets that they
+# name are routed again along their guides instead.
+proc detailed_route_kept {drc_report antenna_report} {
+  global diode_cell antenna_ratio_margin filler_cells revb_route_iterations
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
+  step detailed_route
+  foreach round {1 2} {
+    if {![check_antennas]} break
+    remove_fillers
+    set repaired [repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin]
+    filler_placement $filler_cells
+    global_connect
+    if {!$repaired} break
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
+    step antenna_round_$round
+  }
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  return [list $markers $antenna_nets]
 }
 
 # KEPT WIRES
-# Only the nets of new, resized or moved cells are routed again. Every other
-# net keeps its wire, and its guides are taken off for the detailed route,
-# because the router routes every net that has guides and would route the kept
-# nets a second time over their wires (R16). Without guides it leaves them,
-# except where it has to clear a marker. The guides are put back afterwards, so
-# that a later round can route any net again.
-proc route_touched_nets {placed round} {
-  global block revb_reports diode_cell filler_cells
-  set overflow [global_route_overflow $revb_reports/eco_revb_congestion_$round.rpt -end_incremental]
-  if {$overflow > 0} {
-    fail "global route overflow $overflow, congestion in $revb_reports/eco_revb_congestion_$round.rpt"
-  }
-  step global_route_$round
-
-  set touched [dict create]
-  foreach inst [changed_cells $placed] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
+# Only the named nets are routed again. Every other net keeps its wire, and its
+# guides are taken off for the detailed route, because the router routes every
+# net that has guides and would route the kept nets a second time over their
+# wires (R16). Without guides it leaves them, except where it has to clear a
+# marker. The guides are put back afterwards, so that a later round can route
+# any net again.
+proc route_nets {names tag} {
+  global block revb_reports revb_results
   set held [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {[dict exists $touched [$net getName]]} {
+    if {[dict exists $names [$net getName]]} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
@@ -261,12 +442,10 @@ proc route_touched_nets {placed round} {
     dict set held $net $guides
     $net clearGuides
   }
-  puts "round $round: [dict size $touched] nets routed again, [dict size $held] wires kept"
+  puts "$tag: [dict size $names] nets routed again, [dict size $held] wires kept"
 
-  filler_placement $filler_cells
-  global_connect
-  lassign [detailed_route_with_antennas $revb_reports/eco_revb_drc_$round.rpt $revb_reports/eco_revb_antennas_$round.txt] \
-    markers antenna_nets
+  set result [detailed_route_kept $revb_reports/eco_revb_drc_$tag.rpt $revb_reports/eco_revb_antennas_$tag.txt]
+  puts "$tag: zero extensions taken off [strip_zero_extensions $revb_results/wires_$tag.def] nets"
 
   dict for {net guides} $held {
     foreach guide $guides {
@@ -275,9 +454,49 @@ proc route_touched_nets {placed round} {
       $restored setIsConnectedToTerm $to_term
     }
   }
+  return $result
+}
+
+# The nets of new, resized or moved cells are routed. Where the router leaves
+# markers on kept nets beside them, those nets are routed again along their
+# guides, at most twice.
+proc route_touched_nets {placed round} {
+  global block revb_reports filler_cells
+  set overflow [global_route_overflow $revb_reports/eco_revb_congestion_$round.rpt -end_incremental]
+  if {$overflow > 0} {
+    fail "global route overflow $overflow, congestion in $revb_reports/eco_revb_congestion_$round.rpt"
+  }
+  step global_route_$round
+
+  set touched [dict create]
+  foreach inst [changed_cells $placed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  filler_placement $filler_cells
+  global_connect
+  lassign [route_nets $touched $round] markers antenna_nets
+  set routed [dict size $touched]
+
+  set tag $round
+  for {set retry 1} {$markers > 0 && $retry <= 2} {incr retry} {
+    set marked [dict create]
+    set channel [open $revb_reports/eco_revb_drc_$tag.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      dict set marked $name 1
+    }
+    close $channel
+    set tag ${round}_retry$retry
+    lassign [route_nets $marked $tag] markers antenna_nets
+    incr routed [dict size $marked]
+  }
   release_locked_cells $placed
   check_placement
-  return [list [dict size $touched] $markers $antenna_nets]
+  return [list $routed $markers $antenna_nets]
 }
 
 # Pins over a transition at any corner, as {pin slew} from the violator report.

@@ -7,6 +7,7 @@ load_stage $revb_results/6_eco_revb.odb $repair_corners
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+puts "zero extensions taken off [strip_zero_extensions $revb_results/wires_start.def] nets"
 
 set ::clock_tree_built 1
 read_constraints $revb_func_sdc
@@ -29,7 +30,7 @@ step constraints
 set history {}
 set previous ""
 for {set round 1} {1} {incr round} {
-  extract_corners $revb_results/round_$round.spef $repair_corners
+  extract_apart round_$round $repair_corners
   set over [pins_over $revb_slew_target $revb_reports/eco_revb_final_slew_$round.txt]
   set hold_ends {}
   foreach corner {slow fast} {
@@ -81,7 +82,7 @@ for {set round 1} {1} {incr round} {
     }
     set master [$inst getMaster]
     set larger ""
-    if {![$master isSequential] && [regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+    if {[$master findMTerm CLK] eq "NULL" && [regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
       foreach candidate {2 4 8 16} {
         if {$candidate > $size && [$db findMaster $family$candidate] ne "NULL"} {
           set larger $family$candidate
@@ -120,7 +121,7 @@ for {set round 1} {1} {incr round} {
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin] \
       -buffer_name hold_buffer_${round}_$delayed -net_name hold_net_${round}_$delayed
   }
-  lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_$round.txt] largest largest_cell reverted
+  lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_$round.txt] moves reverted
 
   # A resize that did not fit within the bound becomes a buffer beside the
   # driver, placed in a second legalization.
@@ -135,19 +136,16 @@ for {set round 1} {1} {incr round} {
     puts "buffered [get_full_name [dict get $drivers $name]] after $name, whose resize did not fit"
   }
   if {[llength $reverted]} {
-    lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_${round}_buffers.txt] second second_cell
-    if {$second > $largest} {
-      set largest $second
-      set largest_cell $second_cell
-    }
+    lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_${round}_buffers.txt] buffer_moves
+    append moves "; for the buffers in place of resizes, $buffer_moves"
   }
   set resized [expr {[llength $resized] - [llength $reverted]}]
   puts "round $round: $resized resized, $buffered buffered, $delayed hold buffers"
   step repair_$round
 
   lassign [route_touched_nets $placed final_$round] routed markers antenna_nets
-  lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, largest move %.2f um (%s), %d markers, %d antenna nets" \
-    $round $resized $buffered $delayed $routed $largest $largest_cell $markers $antenna_nets]
+  lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, %d markers, %d antenna nets, %s" \
+    $round $resized $buffered $delayed $routed $markers $antenna_nets $moves]
   if {$markers > 0} {
     fail "round $round: $markers router markers, listed in $revb_reports/eco_revb_drc_final_$round.rpt"
   }

@@ -1,0 +1,6 @@
+set stage eco_revb_extract
+source flow/common.tcl
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(EXTRACT_SPEF)
