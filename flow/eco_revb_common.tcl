@@ -38,7 +38,7 @@ set revb_blocked_bound {130.48 133.78}  ;# um, with a site and a row for the sna
 # Extraction rounds before the stage gives up, and the router's iterations in
 # each detailed route.
 set revb_max_rounds 6
-set revb_route_iterations 10
+set revb_route_iterations 5
 
 # Extraction in a session of its own. The extractor puts every wire of the
 # database in its own order, which the router then reads wrongly (409,714
@@ -387,8 +387,8 @@ proc strip_zero_extensions {def_file} {
 # Detailed route with a limit on the router's iterations, and up to two rounds
 # of antenna repair, returning markers and antenna nets. Markers that the
 # router leaves on kept wires, which have no guides, do not clear with more
-# iterations (about 200 from the 10th to the 64th, R23), so the nets that they
-# name are routed again along their guides instead.
+# iterations (224 after the 5th, 198 after the 11th, R23), so the nets that
+# they name are routed again along their guides instead.
 proc detailed_route_kept {drc_report antenna_report} {
   global diode_cell antenna_ratio_margin filler_cells revb_route_iterations
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
