@@ -20,6 +20,18 @@ set start_cells [read $channel]
 close $channel
 step constraints
 
+# A sg13g2_buf_4 beside a driver takes over its net's wire and loads.
+proc buffer_driver {name net round} {
+  global block dbu buffered
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  incr buffered
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_buffer_${round}_$buffered -net_name slew_net_${round}_$buffered
+  puts "buffered [get_full_name $net] after $name ([[$inst getMaster] getName])"
+}
+
 # EXTRACTION ROUNDS
 # Each round reads the extraction only. The resizer's estimates, from placement
 # or from the global route, missed every net that the ECO left over 0.6 ns
@@ -99,13 +111,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   foreach name $buffer_drivers {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    incr buffered
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $drivers $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name slew_buffer_${round}_$buffered -net_name slew_net_${round}_$buffered
-    puts "buffered [get_full_name [dict get $drivers $name]] after $name ([[$inst getMaster] getName])"
+    buffer_driver $name [dict get $drivers $name] $round
   }
 
   # HOLD ENDPOINTS
@@ -126,14 +132,9 @@ for {set round 1} {1} {incr round} {
   # A resize that did not fit within the bound becomes a buffer beside the
   # driver, placed in a second legalization.
   foreach name $reverted {
-    if {![dict exists $drivers $name]} continue
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    incr buffered
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $drivers $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name slew_buffer_${round}_$buffered -net_name slew_net_${round}_$buffered
-    puts "buffered [get_full_name [dict get $drivers $name]] after $name, whose resize did not fit"
+    if {[dict exists $drivers $name]} {
+      buffer_driver $name [dict get $drivers $name] $round
+    }
   }
   if {[llength $reverted]} {
     lassign [legalize_within_bound $placed $revb_reports/eco_revb_final_moves_${round}_buffers.txt] buffer_moves
