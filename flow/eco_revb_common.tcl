@@ -457,11 +457,78 @@ proc route_nets {names tag} {
   return $result
 }
 
+# Kept nets whose wires pass over a changed cell, on Metal1 or Metal2 or by a
+# Via1 or Via2, as a dict of names. The new cell's pins may need that track,
+# and the router reroutes only the nets with guides, so it would short them
+# (424 markers on Metal2 in R24). The wires are read from a DEF of the block.
+proc nets_over_cells {cells def_file} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int(0.3 * $dbu)}]
+  set bucket [expr {20 * $dbu}]
+  set grid [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        dict lappend grid $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  write_def $def_file
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  file delete $def_file
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $start]
+  set found [dict create]
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    foreach {match layer points} [regexp -all -inline {(?:ROUTED|NEW) (Metal[12]) ((?:\( [-0-9*]+ [-0-9*]+ (?:-?\d+ )?\) ?)+)(?:Via[12]\S*)?} $entry] {
+      set x ""
+      set y ""
+      set boxes {}
+      foreach {point px py} [regexp -all -inline {\( ([-0-9*]+) ([-0-9*]+)} $points] {
+        set last_x $x
+        set last_y $y
+        if {$px ne "*"} {set x $px}
+        if {$py ne "*"} {set y $py}
+        if {$last_x eq ""} {
+          lappend boxes [list $x $y $x $y]
+        } else {
+          lappend boxes [list [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]
+        }
+      }
+      foreach shape $boxes {
+        lassign $shape sx0 sy0 sx1 sy1
+        for {set bx [expr {$sx0 / $bucket}]} {$bx <= $sx1 / $bucket} {incr bx} {
+          for {set by [expr {$sy0 / $bucket}]} {$by <= $sy1 / $bucket} {incr by} {
+            if {![dict exists $grid $bx,$by]} continue
+            foreach cell [dict get $grid $bx,$by] {
+              lassign $cell x0 y0 x1 y1
+              if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+                dict set found $name 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The nets of new, resized or moved cells are routed. Where the router leaves
 # markers on kept nets beside them, those nets are routed again along their
 # guides, at most twice.
 proc route_touched_nets {placed round} {
-  global block revb_reports filler_cells
+  global block revb_reports revb_results filler_cells
   set overflow [global_route_overflow $revb_reports/eco_revb_congestion_$round.rpt -end_incremental]
   if {$overflow > 0} {
     fail "global route overflow $overflow, congestion in $revb_reports/eco_revb_congestion_$round.rpt"
@@ -477,6 +544,15 @@ proc route_touched_nets {placed round} {
       }
     }
   }
+  set over [nets_over_cells [changed_cells $placed] $revb_results/wires_over_$round.def]
+  set kept_over 0
+  dict for {name -} $over {
+    if {![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr kept_over
+    }
+  }
+  puts "round $round: $kept_over kept nets over changed cells routed again"
   filler_placement $filler_cells
   global_connect
   lassign [route_nets $touched $round] markers antenna_nets
