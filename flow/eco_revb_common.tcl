@@ -524,9 +524,10 @@ proc nets_over_cells {cells def_file} {
   return $found
 }
 
-# The nets of new, resized or moved cells are routed. Where the router leaves
-# markers on kept nets beside them, those nets are routed again along their
-# guides, at most twice.
+# The nets of new, resized or moved cells are routed, with the kept nets over
+# those cells. Where the router leaves markers, the nets that they name and the
+# kept nets over those nets' cells are routed again along their guides, at
+# most twice.
 proc route_touched_nets {placed round} {
   global block revb_reports revb_results filler_cells
   set overflow [global_route_overflow $revb_reports/eco_revb_congestion_$round.rpt -end_incremental]
@@ -566,6 +567,15 @@ proc route_touched_nets {placed round} {
       dict set marked $name 1
     }
     close $channel
+    set cells {}
+    dict for {name -} $marked {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    }
+    set marked [dict merge $marked [nets_over_cells [lsort -unique $cells] $revb_results/wires_over_$tag.def]]
     set tag ${round}_retry$retry
     lassign [route_nets $marked $tag] markers antenna_nets
     incr routed [dict size $marked]
