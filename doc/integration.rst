@@ -5,8 +5,9 @@ Urson-SSM is a hardened flat block, ``ssm``, of 1,954.56 x 1,315.44 um, with
 its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
 die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
-that measured them (``runs/``): R20 is revision A's signed-off run, and R21
-and R22 are the revision B ECO on it (README, Status).
+that measured them (``runs/``): R20 is revision A's signed-off run, which R24
+rebuilt byte for byte from a clean clone, and R21 and R22 are the revision B
+ECO on it (README, Status).
 
 Pins
 ----

@@ -468,13 +468,20 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
   the cell has no larger size or is a register, puts a buffer in front of
   every hold endpoint under 0, and routes what it changed. It ends when
   nothing is left and stops when a round does not lower the count.
-* Only the nets of new, resized or moved cells are routed again. Every other
-  net keeps its wire, so an ECO round cannot move the timing of a net that it
-  did not touch (R20 to R22, when every net was routed again, moved some
+* Only the nets of new, resized or moved cells are routed again, with the
+  kept nets whose wires pass over those cells. Every other net keeps its
+  wire, so a round moves only what it routes and what the router rips up
+  beside it (R20 to R22, when every net was routed again, moved some
   untouched nets by up to 258 ps of transition). Before each route, path
   ends that the router wrote with a zero extension at an SRAM pin or a port
   are written as ordinary ends half a width inside, which draws the same
-  metal and lets the router read the wire back (DRT-1010).
+  metal and lets the router read the wire back (DRT-1010). Extraction runs
+  in a session of its own, because the extractor reorders the wires in the
+  database, which the router then misreads.
+* The first round's route still ends with a few router markers (R24), and
+  the stage stops there. Revision B's handed-over database is therefore
+  R22's, made by the earlier flow, which routed every net again along its
+  guides.
 * Cells of revision A move at most 8 sites along their row and one row
   across. A resize that does not fit within that is taken back, and in the
   final stage becomes a buffer. New cells go to the nearest free site

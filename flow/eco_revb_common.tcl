@@ -232,6 +232,21 @@ proc legalize_within_bound {placed report} {
   return [list $moves $reverted]
 }
 
+# The NETS section of a DEF of the block, written for the purpose.
+proc def_nets {def_file} {
+  write_def $def_file
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  file delete $def_file
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $start]
+  if {$start < 0 || $end < 0} {
+    fail "$def_file has no NETS section"
+  }
+  return [string range $text $start $end]
+}
+
 # Paths that start or end on a pin edge with a zero extension, which the router
 # cannot read back (DRT-1010, R19). Each such point is moved half a wire width
 # along its segment, and the extension taken off, which draws the same metal.
@@ -241,15 +256,8 @@ proc legalize_within_bound {placed report} {
 # written into them.
 proc strip_zero_extensions {def_file} {
   global block
-  write_def $def_file
-  set channel [open $def_file]
-  set text [read $channel]
-  close $channel
-  file delete $def_file
-  set start [string first "\nNETS " $text]
-  set end [string first "\nEND NETS" $text $start]
   set rects [dict create]
-  foreach entry [split [string range $text $start $end] ";"] {
+  foreach entry [split [def_nets $def_file] ";"] {
     if {![regexp {\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)} $entry]} continue
     if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
     dict set rects $name [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry]
@@ -480,15 +488,8 @@ proc nets_over_cells {cells def_file} {
     }
   }
 
-  write_def $def_file
-  set channel [open $def_file]
-  set text [read $channel]
-  close $channel
-  file delete $def_file
-  set start [string first "\nNETS " $text]
-  set end [string first "\nEND NETS" $text $start]
   set found [dict create]
-  foreach entry [split [string range $text $start $end] ";"] {
+  foreach entry [split [def_nets $def_file] ";"] {
     if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
     foreach {match layer points} [regexp -all -inline {(?:ROUTED|NEW) (Metal[12]) ((?:\( [-0-9*]+ [-0-9*]+ (?:-?\d+ )?\) ?)+)(?:Via[12]\S*)?} $entry] {
       set x ""

@@ -48,7 +48,8 @@ T1     as K2, after the resizer round on R20       DRT-1010 on port nets ``res0_
        (887 nets routed)                           ``res0_data[33]``, ``res1_data[28]``
 K3     as K2, with zero extensions rewritten       8 markers left
 T3     as T1, with zero extensions rewritten       409,714 markers in the first iteration
-T4     as T3, extraction in a session of its own   see below
+T4     as T3, extraction in a session of its own   3,640 markers in the first iteration, 198
+                                                   after the 11th, all on Metal2
 =====  ==========================================  =============================================
 
 DRT-1010 comes from 2,527 path ends in 2,526 nets (SRAM pins, ports and
@@ -76,3 +77,53 @@ not fit within 20 sites and 2 rows, because the resizer had put them on an
 SRAM or in a full row. Those went to the nearest free site, up to 141 um
 from where the resizer put them. No cell of revision A moved more than
 3.84 um along its row or 3.78 um across.
+
+Markers on kept wires
+---------------------
+
+T4 routed 887 nets, and the router's markers fell from 3,640 to 522, 395,
+249 and 224 in the first five iterations and then stayed near 200 (198 after
+the 11th, 1.5 to 2 minutes an iteration), all shorts and spacing on Metal2.
+The same stage then ran under make in R24's clone, with the router limited
+to six iterations and the nets that its markers name routed again along
+their guides::
+
+   detailed route          224 markers
+   antenna round           6 antenna nets repaired, 419 markers
+   marker nets again       178 nets routed, 424 markers
+   marker nets again       182 nets routed, stopped by hand
+
+Routing the named nets again did not move the markers. One pair reads::
+
+   violation type: Short
+     srcs: net:_04930_ net:_05090_
+     bbox = (195.2600, 878.9150) - (195.4000, 879.2050) on Layer Metal2
+
+``_04930_`` is a kept net whose Metal2 wire runs up x = 195.36 um from
+877.38 to 889.98 um, and ``_05090_`` had no Metal2 there before the ECO. The
+router takes a kept wire without guides as a shape that it checks but does
+not route around, so a changed cell whose pin sits under a kept Metal2 wire
+gets a route that shorts to it. R24's revision B stage was stopped here.
+
+Kept wires over changed cells
+-----------------------------
+
+The fix routes again, with the changed cells' nets, every kept net whose
+Metal1 or Metal2 wire, or Via1 or Via2, passes within 0.3 um of a changed
+cell (``nets_over_cells``, read from a DEF of the block). Trial T5 at
+``22c8c5f``, the same round on R20:
+
+==================================  ==========================
+Step                                Markers
+==================================  ==========================
+routed                              1,454 nets (567 kept nets over changed cells)
+iterations 0 to 3                   4,927, 221, 4, 2
+after 6 iterations and an antenna   3 (one pair, ``_10960_`` and ``_10978_``)
+round of 6 diodes
+both nets routed again              84, 11, 12, 12
+==================================  ==========================
+
+Routing only the two named nets again made it worse, because their
+neighbours were now kept wires too. A retry now routes the named nets with
+the kept nets over all their cells (``0e7bcc2``). The trial was stopped
+there, and the stage ran again under make in R24's clone at that commit.

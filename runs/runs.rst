@@ -239,3 +239,23 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers, DRC pass
      - 1,022,414 (sign-off, all standard cells)
      - ``r22_revb_final.rst``
+   * - R23
+     - 27df2d6 to 0e7bcc2 (revision B with kept wires, trials on R20's database)
+     - measurements of a full route's disturbance, trials of the kept-wire route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - router markers, see record
+     - n/a
+     - ``r23_revb_kept_wires.rst``
+   * - R24
+     - dac5264 to route and GDS, fe0014d for sign-off, f024c00 for the release run (clean clone, empty build folder)
+     - revision A: GDS, whole sign-off and release run: SIGNOFF PASS
+     - +0.702 (sign-off)
+     - 0
+     - +0.014 fast (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,018,000 (sign-off, all standard cells)
+     - ``r24_clean_clone.rst``
