@@ -118,8 +118,7 @@ Step                                Markers
 ==================================  ==========================
 routed                              1,454 nets (567 kept nets over changed cells)
 iterations 0 to 3                   4,927, 221, 4, 2
-after 6 iterations and an antenna   3 (one pair, ``_10960_`` and ``_10978_``)
-round of 6 diodes
+6 iterations, 6 diodes, 6 more      3 (one pair, ``_10960_`` and ``_10978_``)
 both nets routed again              84, 11, 12, 12
 ==================================  ==========================
 
@@ -127,3 +126,21 @@ Routing only the two named nets again made it worse, because their
 neighbours were now kept wires too. A retry now routes the named nets with
 the kept nets over all their cells (``0e7bcc2``). The trial was stopped
 there, and the stage ran again under make in R24's clone at that commit.
+
+More router iterations
+----------------------
+
+Trial T6 at ``3a756b4`` ran the same round with the router's limit raised
+from 5 to 20 iterations. The markers went 4,941, 365, 239, 4, 2, 2, then 1
+from the 6th to the 12th iteration, and the router's wider rip-up from the
+17th raised them to 9, where the 20th left them. More iterations therefore
+do not clear the markers, and the trial was stopped in its antenna round.
+
+What would be tried next
+------------------------
+
+Write the kept nets as special nets with their shapes as special wires, in a
+session read from DEF, so that the router takes them as fixed shapes (K1
+kept their ordinary wires, which it did not read), route the changed nets
+there, and splice their wires back into the database. The final stage's
+extraction rounds have not run yet, so their convergence is not known.
