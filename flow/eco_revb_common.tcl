@@ -35,10 +35,11 @@ set revb_placer_new_displacement {10 8} ;# um, 20 sites and 2 rows
 set revb_blocked_displacement {130 130} ;# um
 set revb_blocked_bound {130.48 133.78}  ;# um, with a site and a row for the snap
 
-# Extraction rounds before the stage gives up, and the router's iterations in
-# each detailed route.
+# Extraction rounds before the stage gives up, the router's iterations in each
+# detailed route, and the routes of marked nets in a round.
 set revb_max_rounds 6
 set revb_route_iterations 5
+set revb_route_retries 3
 
 # Extraction in a session of its own. The extractor puts every wire of the
 # database in its own order, which the router then reads wrongly (409,714
@@ -394,9 +395,9 @@ proc strip_zero_extensions {def_file} {
 
 # Detailed route with a limit on the router's iterations, and up to two rounds
 # of antenna repair, returning markers and antenna nets. Markers that the
-# router leaves on kept wires, which have no guides, do not clear with more
-# iterations (224 after the 5th, 198 after the 11th, R23), so the nets that
-# they name are routed again along their guides instead.
+# router leaves beside kept wires did not clear with more iterations (224
+# after the 5th, 198 after the 11th, R23), so the nets that they name are
+# routed again along their guides instead.
 proc detailed_route_kept {drc_report antenna_report} {
   global diode_cell antenna_ratio_margin filler_cells revb_route_iterations
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
@@ -422,17 +423,55 @@ proc detailed_route_kept {drc_report antenna_report} {
 }
 
 # KEPT WIRES
-# Only the named nets are routed again. Every other net keeps its wire, and its
-# guides are taken off for the detailed route, because the router routes every
-# net that has guides and would route the kept nets a second time over their
-# wires (R16). Without guides it leaves them, except where it has to clear a
-# marker. The guides are put back afterwards, so that a later round can route
-# any net again.
-proc route_nets {names tag} {
-  global block revb_reports revb_results
-  set held [dict create]
+# Only the named nets are routed again, and every other net keeps its wire. In
+# a round's first route the kept nets lose their guides, because the router
+# routes every net that has guides and would route them a second time over
+# their wires (R16). It still moves kept wires where they stand in its way,
+# and leaves a few markers there that more iterations do not clear (9 in R24).
+# A retry therefore holds every other net as special wiring, with its shapes
+# as special wires, which the router takes as fixed. The first route holds
+# nothing, because 1,454 nets routed among held wires left 204 markers after 5
+# iterations (R25). Held nets
+# lose their guides and their pins' access points for the route, and their
+# pins are marked special, or the router fails writing access points for them.
+# Their wires are detached meanwhile and attached again unchanged.
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $restored setIsConnectedToTerm $to_term
+  }
+}
+
+proc hold_nets {names def_file} {
+  global block
+  set tech [[ord::get_db] getTech]
+
+  # RECT patches, which the path iterator does not return
+  set patches [dict create]
+  foreach entry [split [def_nets $def_file] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [dict exists $names $name]} continue
+    foreach {match layer x y dx0 dy0 dx1 dy1} [regexp -all -inline {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry] {
+      dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set held {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {[dict exists $names [$net getName]]} {
       if {$wire ne "NULL"} {
@@ -441,34 +480,98 @@ proc route_nets {names tag} {
       continue
     }
     if {$wire eq "NULL"} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm]]
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          set point [$shape cget -point]
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
     }
-    dict set held $net $guides
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      }
+    }
+
+    set guides [net_guides $net]
     $net clearGuides
+    odb::dbWire_detach $wire
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+      $iterm clearPrefAccessPoints
+    }
+    lappend held [list $net $wire $swire $guides]
   }
-  puts "$tag: [dict size $names] nets routed again, [dict size $held] wires kept"
+  return $held
+}
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    odb::dbWire_attach $wire $net
+    restore_guides $net $guides
+  }
+}
+
+proc route_nets {names tag hold} {
+  global block revb_reports revb_results
+  if {$hold} {
+    set held [hold_nets $names $revb_results/patches_$tag.def]
+    puts "$tag: [dict size $names] nets routed again, [llength $held] nets held"
+  } else {
+    set held {}
+    set unguided [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {[dict exists $names [$net getName]]} {
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        continue
+      }
+      if {$wire eq "NULL"} continue
+      dict set unguided $net [net_guides $net]
+      $net clearGuides
+    }
+    puts "$tag: [dict size $names] nets routed again, [dict size $unguided] wires kept"
+  }
 
   set result [detailed_route_kept $revb_reports/eco_revb_drc_$tag.rpt $revb_reports/eco_revb_antennas_$tag.txt]
-  puts "$tag: zero extensions taken off [strip_zero_extensions $revb_results/wires_$tag.def] nets"
-
-  dict for {net guides} $held {
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $restored setIsConnectedToTerm $to_term
+  if {$hold} {
+    release_nets $held
+  } else {
+    dict for {net guides} $unguided {
+      restore_guides $net $guides
     }
   }
+  puts "$tag: zero extensions taken off [strip_zero_extensions $revb_results/wires_$tag.def] nets"
   return $result
 }
 
 # Kept nets whose wires pass over a changed cell, on Metal1 or Metal2 or by a
 # Via1 or Via2, as a dict of names. The new cell's pins may need that track,
-# and the router reroutes only the nets with guides, so it would short them
-# (424 markers on Metal2 in R24). The wires are read from a DEF of the block.
+# and in a round's first route the router reroutes only the nets with guides,
+# so it would short them (424 markers on Metal2 in R24). The wires are read
+# from a DEF of the block.
 proc nets_over_cells {cells def_file} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -526,11 +629,12 @@ proc nets_over_cells {cells def_file} {
 }
 
 # The nets of new, resized or moved cells are routed, with the kept nets over
-# those cells. Where the router leaves markers, the nets that they name and the
-# kept nets over those nets' cells are routed again along their guides, at
-# most twice.
+# those cells. Where the router leaves markers, the nets that they name are
+# routed again along their guides, with every other net held. With the kept
+# nets over their cells added as well, 60 nets were routed in place of 2, and
+# 10 markers appeared on nets that had had none (R25).
 proc route_touched_nets {placed round} {
-  global block revb_reports revb_results filler_cells
+  global block revb_reports revb_results filler_cells revb_route_retries
   set overflow [global_route_overflow $revb_reports/eco_revb_congestion_$round.rpt -end_incremental]
   if {$overflow > 0} {
     fail "global route overflow $overflow, congestion in $revb_reports/eco_revb_congestion_$round.rpt"
@@ -557,28 +661,19 @@ proc route_touched_nets {placed round} {
   puts "round $round: $kept_over kept nets over changed cells routed again"
   filler_placement $filler_cells
   global_connect
-  lassign [route_nets $touched $round] markers antenna_nets
+  lassign [route_nets $touched $round 0] markers antenna_nets
   set routed [dict size $touched]
 
   set tag $round
-  for {set retry 1} {$markers > 0 && $retry <= 2} {incr retry} {
+  for {set retry 1} {$markers > 0 && $retry <= $revb_route_retries} {incr retry} {
     set marked [dict create]
     set channel [open $revb_reports/eco_revb_drc_$tag.rpt]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
       dict set marked $name 1
     }
     close $channel
-    set cells {}
-    dict for {name -} $marked {
-      foreach iterm [[$block findNet $name] getITerms] {
-        if {[[[$iterm getInst] getMaster] getType] eq "CORE"} {
-          lappend cells [$iterm getInst]
-        }
-      }
-    }
-    set marked [dict merge $marked [nets_over_cells [lsort -unique $cells] $revb_results/wires_over_$tag.def]]
     set tag ${round}_retry$retry
-    lassign [route_nets $marked $tag] markers antenna_nets
+    lassign [route_nets $marked $tag 1] markers antenna_nets
     incr routed [dict size $marked]
   }
   release_locked_cells $placed
