@@ -61,13 +61,14 @@ puts "round 1: [llength [changed_cells $placed]] cells new, resized or moved, [l
 step repair_1
 
 # ROUTE
-lassign [route_touched_nets $placed 1] routed markers antenna_nets
+lassign [route_touched_nets $placed 1] routed markers violations antenna_nets
 write_revb_results 6_eco_revb
 
-if {$markers > 0} {
-  fail "$markers router markers, listed in $revb_reports/eco_revb_drc_1*.rpt"
+if {$violations > 0} {
+  fail "$violations rule violations, listed in $revb_reports/eco_revb_rules_1.rpt"
 }
 revb_summary eco_revb $start_cells [list $before \
   [format "round_1             %d nets routed, %d resizes taken back, %s" $routed [llength $reverted] $moves] \
-  [format "router_markers      %d" $markers] \
+  [format "router_markers      %d (the router's own report)" $markers] \
+  [format "rule_violations     %d" $violations] \
   [format "antenna_nets        %d" $antenna_nets]]

@@ -35,11 +35,10 @@ set revb_placer_new_displacement {10 8} ;# um, 20 sites and 2 rows
 set revb_blocked_displacement {130 130} ;# um
 set revb_blocked_bound {130.48 133.78}  ;# um, with a site and a row for the snap
 
-# Extraction rounds before the stage gives up, the router's iterations in each
-# detailed route, and the routes of marked nets in a round.
+# Extraction rounds before the stage gives up, and the router's iterations in
+# each detailed route.
 set revb_max_rounds 6
 set revb_route_iterations 5
-set revb_route_retries 3
 
 # Extraction in a session of its own. The extractor puts every wire of the
 # database in its own order, which the router then reads wrongly (409,714
@@ -394,10 +393,9 @@ proc strip_zero_extensions {def_file} {
 }
 
 # Detailed route with a limit on the router's iterations, and up to two rounds
-# of antenna repair, returning markers and antenna nets. Markers that the
-# router leaves beside kept wires did not clear with more iterations (224
-# after the 5th, 198 after the 11th, R23), so the nets that they name are
-# routed again along their guides instead.
+# of antenna repair, returning the router's markers and antenna nets. Its
+# markers after the first route of a session are its own view only, and the
+# block's rule check decides.
 proc detailed_route_kept {drc_report antenna_report} {
   global diode_cell antenna_ratio_margin filler_cells revb_route_iterations
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
@@ -423,18 +421,11 @@ proc detailed_route_kept {drc_report antenna_report} {
 }
 
 # KEPT WIRES
-# Only the named nets are routed again, and every other net keeps its wire. In
-# a round's first route the kept nets lose their guides, because the router
-# routes every net that has guides and would route them a second time over
-# their wires (R16). It still moves kept wires where they stand in its way,
-# and leaves a few markers there that more iterations do not clear (9 in R24).
-# A retry therefore holds every other net as special wiring, with its shapes
-# as special wires, which the router takes as fixed. The first route holds
-# nothing, because 1,454 nets routed among held wires left 204 markers after 5
-# iterations (R25). Held nets
-# lose their guides and their pins' access points for the route, and their
-# pins are marked special, or the router fails writing access points for them.
-# Their wires are detached meanwhile and attached again unchanged.
+# Only the named nets are routed again, and every other net keeps its wire.
+# The kept nets lose their guides for the route, because the router routes
+# every net that has guides and would route them a second time over their
+# wires (R16). The guides are put back afterwards, so that a later round can
+# route any net again.
 proc net_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
@@ -453,25 +444,11 @@ proc restore_guides {net guides} {
   }
 }
 
-proc hold_nets {names def_file} {
-  global block
-  set tech [[ord::get_db] getTech]
-
-  # RECT patches, which the path iterator does not return
-  set patches [dict create]
-  foreach entry [split [def_nets $def_file] ";"] {
-    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [dict exists $names $name]} continue
-    foreach {match layer x y dx0 dy0 dx1 dy1} [regexp -all -inline {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry] {
-      dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-    }
-  }
-
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set held {}
+proc route_nets {names tag} {
+  global block revb_reports revb_results
+  set unguided [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {[dict exists $names [$net getName]]} {
       if {$wire ne "NULL"} {
@@ -480,91 +457,42 @@ proc hold_nets {names def_file} {
       continue
     }
     if {$wire eq "NULL"} continue
-
-    set swire [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getVia]
-          }
-          set point [$shape cget -point]
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    if {[dict exists $patches [$net getName]]} {
-      foreach patch [dict get $patches [$net getName]] {
-        lassign $patch layer x0 y0 x1 y1
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
-      }
-    }
-
-    set guides [net_guides $net]
+    dict set unguided $net [net_guides $net]
     $net clearGuides
-    odb::dbWire_detach $wire
-    $net setSpecial
-    foreach iterm [$net getITerms] {
-      $iterm setSpecial
-      $iterm clearPrefAccessPoints
-    }
-    lappend held [list $net $wire $swire $guides]
   }
-  return $held
-}
-
-proc release_nets {held} {
-  foreach entry $held {
-    lassign $entry net wire swire guides
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    foreach iterm [$net getITerms] {
-      $iterm clearSpecial
-    }
-    odb::dbWire_attach $wire $net
-    restore_guides $net $guides
-  }
-}
-
-proc route_nets {names tag hold} {
-  global block revb_reports revb_results
-  if {$hold} {
-    set held [hold_nets $names $revb_results/patches_$tag.def]
-    puts "$tag: [dict size $names] nets routed again, [llength $held] nets held"
-  } else {
-    set held {}
-    set unguided [dict create]
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {[dict exists $names [$net getName]]} {
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        continue
-      }
-      if {$wire eq "NULL"} continue
-      dict set unguided $net [net_guides $net]
-      $net clearGuides
-    }
-    puts "$tag: [dict size $names] nets routed again, [dict size $unguided] wires kept"
-  }
+  puts "$tag: [dict size $names] nets routed again, [dict size $unguided] wires kept"
 
   set result [detailed_route_kept $revb_reports/eco_revb_drc_$tag.rpt $revb_reports/eco_revb_antennas_$tag.txt]
-  if {$hold} {
-    release_nets $held
-  } else {
-    dict for {net guides} $unguided {
-      restore_guides $net $guides
-    }
+  dict for {net guides} $unguided {
+    restore_guides $net $guides
   }
   puts "$tag: zero extensions taken off [strip_zero_extensions $revb_results/wires_$tag.def] nets"
   return $result
+}
+
+# The router's rule check of the whole block, in a session of its own. A second
+# detailed route in one session reports markers from the router's own copy of
+# the design, which no longer matches the database: R24's database, left with
+# 9 markers by such routes, has none in this check, and a planted short and a
+# planted spacing error are found.
+proc check_apart {name} {
+  global revb_results revb_reports revb_threads
+  set copy $revb_results/rules_$name.odb
+  set report $revb_reports/eco_revb_rules_$name.rpt
+  file delete $report
+  write_db $copy
+  if {[catch {exec env CHECK_DB=$copy CHECK_REPORT=$report THREADS=$revb_threads \
+      openroad -no_init -exit flow/eco_revb_check.tcl > $revb_results/logs/rules_$name.log 2>@1} message]} {
+    fail "rule check of $name failed, log in $revb_results/logs/rules_$name.log"
+  }
+  file delete $copy
+  if {![file exists $report]} {
+    fail "rule check of $name wrote no report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 # Kept nets whose wires pass over a changed cell, on Metal1 or Metal2 or by a
@@ -629,12 +557,9 @@ proc nets_over_cells {cells def_file} {
 }
 
 # The nets of new, resized or moved cells are routed, with the kept nets over
-# those cells. Where the router leaves markers, the nets that they name are
-# routed again along their guides, with every other net held. With the kept
-# nets over their cells added as well, 60 nets were routed in place of 2, and
-# 10 markers appeared on nets that had had none (R25).
+# those cells, and the block is then checked in a session of its own.
 proc route_touched_nets {placed round} {
-  global block revb_reports revb_results filler_cells revb_route_retries
+  global block revb_reports revb_results filler_cells
   set overflow [global_route_overflow $revb_reports/eco_revb_congestion_$round.rpt -end_incremental]
   if {$overflow > 0} {
     fail "global route overflow $overflow, congestion in $revb_reports/eco_revb_congestion_$round.rpt"
@@ -661,24 +586,12 @@ proc route_touched_nets {placed round} {
   puts "round $round: $kept_over kept nets over changed cells routed again"
   filler_placement $filler_cells
   global_connect
-  lassign [route_nets $touched $round 0] markers antenna_nets
+  lassign [route_nets $touched $round] markers antenna_nets
   set routed [dict size $touched]
-
-  set tag $round
-  for {set retry 1} {$markers > 0 && $retry <= $revb_route_retries} {incr retry} {
-    set marked [dict create]
-    set channel [open $revb_reports/eco_revb_drc_$tag.rpt]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-      dict set marked $name 1
-    }
-    close $channel
-    set tag ${round}_retry$retry
-    lassign [route_nets $marked $tag 1] markers antenna_nets
-    incr routed [dict size $marked]
-  }
   release_locked_cells $placed
   check_placement
-  return [list $routed $markers $antenna_nets]
+  set violations [check_apart $round]
+  return [list $routed $markers $violations $antenna_nets]
 }
 
 # Pins over a transition at any corner, as {pin slew} from the violator report.

@@ -144,11 +144,11 @@ for {set round 1} {1} {incr round} {
   puts "round $round: $resized resized, $buffered buffered, $delayed hold buffers"
   step repair_$round
 
-  lassign [route_touched_nets $placed final_$round] routed markers antenna_nets
-  lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, %d markers, %d antenna nets, %s" \
-    $round $resized $buffered $delayed $routed $markers $antenna_nets $moves]
-  if {$markers > 0} {
-    fail "round $round: $markers router markers, listed in $revb_reports/eco_revb_drc_final_$round.rpt"
+  lassign [route_touched_nets $placed final_$round] routed markers violations antenna_nets
+  lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, %d router markers, %d rule violations, %d antenna nets, %s" \
+    $round $resized $buffered $delayed $routed $markers $violations $antenna_nets $moves]
+  if {$violations > 0} {
+    fail "round $round: $violations rule violations, listed in $revb_reports/eco_revb_rules_final_$round.rpt"
   }
 }
 

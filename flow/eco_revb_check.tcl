@@ -1,0 +1,4 @@
+set stage eco_revb_check
+source flow/common.tcl
+read_db $::env(CHECK_DB)
+drt::check_drc -output_file $::env(CHECK_REPORT)
