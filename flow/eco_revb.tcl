@@ -65,7 +65,7 @@ lassign [route_touched_nets $placed 1] routed markers violations antenna_nets
 write_revb_results 6_eco_revb
 
 if {$violations > 0} {
-  fail "$violations rule violations, listed in $revb_reports/eco_revb_rules_1.rpt"
+  fail "$violations rule violations, listed in $revb_reports/eco_revb_rules_1*.rpt"
 }
 revb_summary eco_revb $start_cells [list $before \
   [format "round_1             %d nets routed, %d resizes taken back, %s" $routed [llength $reverted] $moves] \

@@ -35,10 +35,11 @@ set revb_placer_new_displacement {10 8} ;# um, 20 sites and 2 rows
 set revb_blocked_displacement {130 130} ;# um
 set revb_blocked_bound {130.48 133.78}  ;# um, with a site and a row for the snap
 
-# Extraction rounds before the stage gives up, and the router's iterations in
-# each detailed route.
+# Extraction rounds before the stage gives up, the router's iterations in each
+# detailed route, and the fix sessions after a route.
 set revb_max_rounds 6
 set revb_route_iterations 5
+set revb_fixes 3
 
 # Extraction in a session of its own. The extractor puts every wire of the
 # database in its own order, which the router then reads wrongly (409,714
@@ -247,56 +248,114 @@ proc def_nets {def_file} {
   return [string range $text $start $end]
 }
 
+# A wire as a list of operations. The values of RECT patches come from the
+# net's DEF entry, since the decoder does not return them to Tcl.
+proc wire_ops {wire name rects} {
+  set decoder [odb::dbWireDecoder]
+  set ops {}
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
+    switch $op {
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      4 { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+      5 { lappend ops [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+      6 { lappend ops [list via [$decoder getVia] [$decoder getJunctionId]] }
+      7 { lappend ops [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
+      8 {
+        set rects [lassign $rects match x0 y0 x1 y1]
+        if {$match eq ""} {
+          fail "net $name: more RECT patches in the database than in the DEF"
+        }
+        lappend ops [list rect $x0 $y0 $x1 $y1]
+      }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 { lappend ops [list rule [$decoder getRule]] }
+      default { fail "net $name: wire opcode $op not handled" }
+    }
+  }
+  if {[llength $rects]} {
+    fail "net $name: fewer RECT patches in the database than in the DEF"
+  }
+  return $ops
+}
+
+# Writes the operations into the wire. Junction numbers count the new
+# encoding's points and vias.
+proc encode_ops {wire ops name} {
+  set encoder [odb::dbWireEncoder]
+  set renumber [dict create]
+  $encoder begin $wire
+  set count [llength $ops]
+  for {set index 0} {$index < $count} {incr index} {
+    set op [lindex $ops $index]
+    set rule ""
+    if {[lindex $ops [expr {$index + 1}] 0] eq "rule"} {
+      set rule [lindex $ops [expr {$index + 1}] 1]
+    }
+    switch [lindex $op 0] {
+      path {
+        if {$rule ne ""} {
+          $encoder newPath [lindex $op 1] [lindex $op 2] $rule
+        } else {
+          $encoder newPath [lindex $op 1] [lindex $op 2]
+        }
+      }
+      junction {
+        if {![dict exists $renumber [lindex $op 1]]} {
+          fail "net $name: junction [lindex $op 1] before its point"
+        }
+        if {$rule ne ""} {
+          $encoder newPath [dict get $renumber [lindex $op 1]] [lindex $op 2] $rule
+        } else {
+          $encoder newPath [dict get $renumber [lindex $op 1]] [lindex $op 2]
+        }
+      }
+      point { dict set renumber [lindex $op 3] [$encoder addPoint [lindex $op 1] [lindex $op 2]] }
+      point_ext { dict set renumber [lindex $op 4] [$encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3]] }
+      via { dict set renumber [lindex $op 2] [$encoder addVia [lindex $op 1]] }
+      tech_via { dict set renumber [lindex $op 2] [$encoder addTechVia [lindex $op 1]] }
+      rect { $encoder addRect {*}[lrange $op 1 4] }
+      iterm { $encoder addITerm [lindex $op 1] }
+      bterm { $encoder addBTerm [lindex $op 1] }
+      rule {}
+    }
+  }
+  $encoder end
+}
+
+# RECT patches of the named nets, or of every net with a zero extension, from
+# a DEF's NETS section.
+proc def_rects {nets_text names} {
+  set rects [dict create]
+  foreach entry [split $nets_text ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    if {$names eq ""} {
+      if {![regexp {\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)} $entry]} continue
+    } elseif {![dict exists $names $name]} {
+      continue
+    }
+    dict set rects $name [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry]
+  }
+  return $rects
+}
+
 # Paths that start or end on a pin edge with a zero extension, which the router
 # cannot read back (DRT-1010, R19). Each such point is moved half a wire width
 # along its segment, and the extension taken off, which draws the same metal.
-# The values of RECT patches are read from a DEF of the block, since the
-# decoder does not return them to Tcl. It runs on the router's own wires, on
-# loading and after each route, before an incremental global route has
-# written into them.
+# It runs on the router's own wires, on loading and after each route, before
+# an incremental global route has written into them.
 proc strip_zero_extensions {def_file} {
   global block
-  set rects [dict create]
-  foreach entry [split [def_nets $def_file] ";"] {
-    if {![regexp {\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s+0\s*\)} $entry]} continue
-    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
-    dict set rects $name [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry]
-  }
-
-  set decoder [odb::dbWireDecoder]
-  set encoder [odb::dbWireEncoder]
+  set rects [def_rects [def_nets $def_file] ""]
   dict for {name found} $rects {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       fail "net $name of the DEF not in the database"
     }
     set wire [$net getWire]
-    set ops {}
-    $decoder begin $wire
-    for {set op [$decoder next]} {$op != 12} {set op [$decoder next]} {
-      switch $op {
-        0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
-        1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
-        4 { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
-        5 { lappend ops [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
-        6 { lappend ops [list via [$decoder getVia] [$decoder getJunctionId]] }
-        7 { lappend ops [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
-        8 {
-          set found [lassign $found match x0 y0 x1 y1]
-          if {$match eq ""} {
-            fail "net $name: more RECT patches in the database than in the DEF"
-          }
-          lappend ops [list rect $x0 $y0 $x1 $y1]
-        }
-        9 { lappend ops [list iterm [$decoder getITerm]] }
-        10 { lappend ops [list bterm [$decoder getBTerm]] }
-        11 { lappend ops [list rule [$decoder getRule]] }
-        default { fail "net $name: wire opcode $op not handled" }
-      }
-    }
-    if {[llength $found]} {
-      fail "net $name: fewer RECT patches in the database than in the DEF"
-    }
+    set ops [wire_ops $wire $name $found]
 
     # The zero extension becomes an ordinary end, half a width inside.
     set junctions {}
@@ -348,46 +407,7 @@ proc strip_zero_extensions {def_file} {
       set y [expr {$y + $half * (($other_y > $y) - ($other_y < $y))}]
       lset ops $index [list point $x $y $id]
     }
-
-    # Junction numbers count the new encoding's points and vias.
-    set renumber [dict create]
-    $encoder begin $wire
-    set count [llength $ops]
-    for {set index 0} {$index < $count} {incr index} {
-      set op [lindex $ops $index]
-      set rule ""
-      if {[lindex $ops [expr {$index + 1}] 0] eq "rule"} {
-        set rule [lindex $ops [expr {$index + 1}] 1]
-      }
-      switch [lindex $op 0] {
-        path {
-          if {$rule ne ""} {
-            $encoder newPath [lindex $op 1] [lindex $op 2] $rule
-          } else {
-            $encoder newPath [lindex $op 1] [lindex $op 2]
-          }
-        }
-        junction {
-          if {![dict exists $renumber [lindex $op 1]]} {
-            fail "net $name: junction [lindex $op 1] before its point"
-          }
-          if {$rule ne ""} {
-            $encoder newPath [dict get $renumber [lindex $op 1]] [lindex $op 2] $rule
-          } else {
-            $encoder newPath [dict get $renumber [lindex $op 1]] [lindex $op 2]
-          }
-        }
-        point { dict set renumber [lindex $op 3] [$encoder addPoint [lindex $op 1] [lindex $op 2]] }
-        point_ext { dict set renumber [lindex $op 4] [$encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3]] }
-        via { dict set renumber [lindex $op 2] [$encoder addVia [lindex $op 1]] }
-        tech_via { dict set renumber [lindex $op 2] [$encoder addTechVia [lindex $op 1]] }
-        rect { $encoder addRect {*}[lrange $op 1 4] }
-        iterm { $encoder addITerm [lindex $op 1] }
-        bterm { $encoder addBTerm [lindex $op 1] }
-        rule {}
-      }
-    }
-    $encoder end
+    encode_ops $wire $ops $name
   }
   return [dict size $rects]
 }
@@ -442,6 +462,156 @@ proc restore_guides {net guides} {
     set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
     $restored setIsConnectedToTerm $to_term
   }
+}
+
+# FIXES
+# A rule violation that the route leaves is routed again in a session of its
+# own, as the first route there, with every other net held as special wiring,
+# with its shapes as special wires, which the router takes as fixed. Held nets
+# lose their guides and their pins' access points for the route, and their
+# pins are marked special, or the router fails writing access points for them.
+# Their wires are detached meanwhile and attached again unchanged. A first
+# route of the whole round among held wires left 204 markers (R25), so only
+# the fixes hold.
+proc hold_nets {names def_file} {
+  global block
+  set tech [[ord::get_db] getTech]
+
+  # RECT patches, which the path iterator does not return
+  set patches [dict create]
+  foreach entry [split [def_nets $def_file] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name] || [dict exists $names $name]} continue
+    foreach {match layer x y dx0 dy0 dx1 dy1} [regexp -all -inline {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $entry] {
+      dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {[dict exists $names [$net getName]]} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      continue
+    }
+    if {$wire eq "NULL"} continue
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          set point [$shape cget -point]
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      }
+    }
+
+    set guides [net_guides $net]
+    $net clearGuides
+    odb::dbWire_detach $wire
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+      $iterm clearPrefAccessPoints
+    }
+    lappend held [list $net $wire $swire $guides]
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    odb::dbWire_attach $wire $net
+    restore_guides $net $guides
+  }
+}
+
+# The named nets' wires, taken from another database of the same block.
+proc import_wires {db_file def_file names} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set rects [def_rects $text $names]
+  set source [odb::dbDatabase_create]
+  odb::read_db $source $db_file
+  set source_block [[$source getChip] getBlock]
+  dict for {name -} $names {
+    set from [$source_block findNet $name]
+    set net [$block findNet $name]
+    if {$from eq "NULL" || $net eq "NULL"} {
+      fail "net $name missing from one of the databases"
+    }
+    set ops {}
+    foreach op [wire_ops [$from getWire] $name [dict get $rects $name]] {
+      switch [lindex $op 0] {
+        path { lset op 1 [$tech findLayer [[lindex $op 1] getName]] }
+        tech_via { lset op 1 [$tech findVia [[lindex $op 1] getName]] }
+        via { lset op 1 [$block findVia [[lindex $op 1] getName]] }
+        iterm {
+          set iterm [lindex $op 1]
+          lset op 1 [[$block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+        }
+        bterm { lset op 1 [$block findBTerm [[lindex $op 1] getName]] }
+        rule { fail "net $name: a wire with a non-default rule is not imported" }
+      }
+      if {[lindex $op 0] in {path tech_via via iterm bterm} && [lindex $op 1] eq "NULL"} {
+        fail "net $name: [lindex $op 0] of the imported wire not in the database"
+      }
+      lappend ops $op
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    encode_ops [odb::dbWire_create $net] $ops $name
+  }
+  odb::dbDatabase_destroy $source
+}
+
+# Routes the named nets again in a fix session and takes their new wires.
+proc fix_apart {names tag} {
+  global revb_results revb_threads
+  set copy $revb_results/fix_${tag}_in.odb
+  set routed $revb_results/fix_$tag.odb
+  set def_file $revb_results/fix_$tag.def
+  set names_file $revb_results/fix_$tag.txt
+  write_db $copy
+  set channel [open $names_file w]
+  puts $channel [join [dict keys $names] "\n"]
+  close $channel
+  if {[catch {exec env FIX_DB=$copy FIX_OUT=$routed FIX_DEF=$def_file FIX_NAMES=$names_file FIX_TAG=$tag \
+      THREADS=$revb_threads openroad -no_init -exit flow/eco_revb_fix.tcl > $revb_results/logs/fix_$tag.log 2>@1} message]} {
+    fail "fix $tag failed, log in $revb_results/logs/fix_$tag.log"
+  }
+  import_wires $routed $def_file $names
+  file delete $copy $routed $def_file
 }
 
 proc route_nets {names tag} {
@@ -556,6 +726,37 @@ proc nets_over_cells {cells def_file} {
   return $found
 }
 
+# The nets of each violation that the check finds are routed again in a fix
+# session, at most three times. Clock nets stay as they are, and the other net
+# of each violation moves. Returns the violations left and the nets routed.
+proc fix_violations {round violations} {
+  global revb_reports revb_fixes
+  set fixed 0
+  set clock_nets [dict create]
+  foreach net [clock_tree_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set tag $round
+  for {set fix 1} {$violations > 0 && $fix <= $revb_fixes} {incr fix} {
+    set names [dict create]
+    set channel [open $revb_reports/eco_revb_rules_$tag.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      if {![dict exists $clock_nets $name]} {
+        dict set names $name 1
+      }
+    }
+    close $channel
+    if {![dict size $names]} {
+      fail "round $round: the rule violations in $revb_reports/eco_revb_rules_$tag.rpt are on clock nets only"
+    }
+    set tag ${round}_fix$fix
+    fix_apart $names $tag
+    incr fixed [dict size $names]
+    set violations [check_apart $tag]
+  }
+  return [list $violations $fixed]
+}
+
 # The nets of new, resized or moved cells are routed, with the kept nets over
 # those cells, and the block is then checked in a session of its own.
 proc route_touched_nets {placed round} {
@@ -591,6 +792,9 @@ proc route_touched_nets {placed round} {
   release_locked_cells $placed
   check_placement
   set violations [check_apart $round]
+
+  lassign [fix_violations $round $violations] violations fixed
+  incr routed $fixed
   return [list $routed $markers $violations $antenna_nets]
 }
 

@@ -148,7 +148,7 @@ for {set round 1} {1} {incr round} {
   lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, %d router markers, %d rule violations, %d antenna nets, %s" \
     $round $resized $buffered $delayed $routed $markers $violations $antenna_nets $moves]
   if {$violations > 0} {
-    fail "round $round: $violations rule violations, listed in $revb_reports/eco_revb_rules_final_$round.rpt"
+    fail "round $round: $violations rule violations, listed in $revb_reports/eco_revb_rules_final_${round}*.rpt"
   }
 }
 

@@ -3,8 +3,8 @@
 FLOW_REVB := build/flow_revb
 OWN_REVB := build/own_revb
 REVB_SDC := constraints/ssm_revb_func.sdc constraints/ssm_revb_shift.sdc
-ECO_REVB_INPUTS := flow/eco_revb.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl flow/eco_revb_check.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(SDC) $(REVB_SDC) $(FLOW)/final.odb
-ECO_REVB_FINAL_INPUTS := flow/eco_revb_final.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl flow/eco_revb_check.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) $(FLOW_REVB)/6_eco_revb.odb
+ECO_REVB_INPUTS := flow/eco_revb.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl flow/eco_revb_check.tcl flow/eco_revb_fix.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(SDC) $(REVB_SDC) $(FLOW)/final.odb
+ECO_REVB_FINAL_INPUTS := flow/eco_revb_final.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl flow/eco_revb_check.tcl flow/eco_revb_fix.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) $(FLOW_REVB)/6_eco_revb.odb
 REVB_OWN_VARS := OWN=$(OWN_REVB) OWN_DB=$(FLOW_REVB)/final.odb OWN_SPEF=$(FLOW_REVB)/final.spef \
   OWN_NETLIST=$(FLOW_REVB)/final.v OWN_GDS=$(FLOW_REVB)/final.gds CHECK_REVISION=b \
   LATER_REPAIR_REPORTS="$(LATER_REPAIR_REPORTS) $(FLOW_REVB)/reports/eco_revb.txt cells_added"
