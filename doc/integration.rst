@@ -6,8 +6,8 @@ its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
 die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
 that measured them (``runs/``): R20 is revision A's signed-off run, which R24
-rebuilt byte for byte from a clean clone, and R21 and R22 are the revision B
-ECO on it (README, Status).
+and R26 rebuilt byte for byte from clean clones, and R26 is also revision B's
+signed-off ECO on it (README, Status).
 
 Pins
 ----
@@ -184,24 +184,28 @@ times each corner's models against the flat block with its derates.
 Revision A and revision B
 -------------------------
 
-Revision B is a timing ECO on revision A's signed-off routed database (R21,
-then the final stage of R22). For the chip, the two revisions are alike:
+Revision B is a timing ECO on revision A's signed-off routed database (R26).
+For the chip, the two revisions are alike:
 
 * the same outline, pins and pin order, supply straps, SRAM places, clock
   tree and scan chains, and the same function, which sign-off's equivalence
   and RTL checks prove against revision A's RTL;
 * revision B's constraints add 60 ps of hold uncertainty (40 ps in revision
   A) and a 0.6 ns transition limit on core nets (1.0 ns in revision A);
-* revision B has 233 more cells and 275 resized, and 169
-  cells moved by the legalization of resized ones (1.04% of 65,244 of the
-  instances, against the 3% allowed), and every signal net was routed again
-  along its guides, so its netlist, SPEF, timing models and GDS are its own.
-
-Revision B is not signed off: 9 pins of its core nets are 0 to 13 ps over 0.6 ns at the slow corner (R22) (README, Open items).
+* revision B has 213 more cells and 173 resized, 82 of which moved in their
+  legalization (0.72% of 65,204 placed cells in sign-off's count, against
+  the 3% allowed), and
+  the nets of changed cells were routed again, so its netlist, SPEF, timing
+  models and GDS are its own. Sign-off counts 4,001 nets rerouted. That
+  count was not split further, and may include the 2,526 nets whose
+  zero-extension path ends were rewritten with the same metal.
 
 The clock tree's cells and places are revision A's (sign-off's
-``[frozen]`` check). Its nets were routed again along their guides, so the
-clock arrivals differ by the wire delay of that route (mean register arrival 2.731, 1.765 and 1.228 ns at the slow, typical and fast corners in R22, against 2.724, 1.759 and 1.223 ns in revision A).
+``[frozen]`` check). Clock nets keep their wires, except where one passes
+over a changed cell and is routed again with it, or where the router moved
+it beside a changed net, so the clock arrivals differ by a few ps (mean register
+arrival 2.718, 1.754 and 1.219 ns at the slow, typical and fast corners in
+R26, against 2.724, 1.759 and 1.223 ns in revision A).
 
 Timing models
 -------------
@@ -352,13 +356,13 @@ Bound at the inputs             64 ps   24 ps
 ==============================  ======  ======
 
 The figures are R20's. The check computes the data input edge from each run,
-so the bound at the inputs follows the database (63 ps slow on R22's block).
+so the bound at the inputs follows the database (64 ps slow and 23.8 ps fast on R26's revision B).
 
 Results
 ~~~~~~~
 
 Every port passed the check at both corners on R20's routed block (revision
-A, ``make check-views``) and on R22's routed block (revision B,
+A, ``make check-views``) and on R26's routed block (revision B,
 ``make check-views-revb``). The table gives each port group's figures in ps.
 The raw column is the most that ``write_timing_model``'s model overstated a
 slack against the derated block, at any port, edge and drive of the group.
@@ -369,24 +373,24 @@ bound.
 =========  ======  =====  =====  =========  ==========  =====  =========  ==========
 Ports      Corner  Check  A raw  A largest  A smallest  B raw  B largest  B smallest
 =========  ======  =====  =====  =========  ==========  =====  =========  ==========
-west in    slow    setup  +200   -1.9       -51.1       +201   -1.9       -51.1
-west in    slow    hold   +153   -1.9       -46.5       +153   -1.9       -46.5
-south in   slow    setup  +230   -2.0       -51.8       +230   -1.9       -55.7
-south in   slow    hold   +183   -1.9       -47.0       +184   -1.9       -50.5
-north in   slow    setup  +216   -2.0       -47.9       +216   -2.0       -47.8
-north in   slow    hold   +174   -2.0       -43.5       +173   -2.0       -43.6
-east out   slow    setup  +192   -1.9       -2.1        +193   -1.9       -2.1
-east out   slow    hold   +192   -1.9       -2.1        +192   -1.9       -2.1
-north out  slow    setup  +214   -2.0       -2.0        +213   -2.0       -2.0
+west in    slow    setup  +200   -1.9       -51.1       +200   -1.9       -51.1
+west in    slow    hold   +153   -1.9       -46.5       +152   -1.9       -46.5
+south in   slow    setup  +230   -2.0       -51.8       +230   -2.0       -50.6
+south in   slow    hold   +183   -1.9       -47.0       +183   -1.9       -45.9
+north in   slow    setup  +216   -2.0       -47.9       +214   -2.0       -47.9
+north in   slow    hold   +174   -2.0       -43.5       +172   -2.0       -43.6
+east out   slow    setup  +192   -1.9       -2.1        +192   -1.9       -2.1
+east out   slow    hold   +192   -1.9       -2.1        +191   -1.9       -2.1
+north out  slow    setup  +214   -2.0       -2.0        +214   -2.0       -2.1
 north out  slow    hold   +214   -2.0       -2.0        +213   -2.0       -2.0
-west in    fast    setup  +79    -1.9       -14.2       +79    -2.0       -14.2
-west in    fast    hold   +67    -1.9       -13.0       +67    -1.9       -13.1
-south in   fast    setup  +91    -2.0       -15.9       +91    -1.9       -16.7
-south in   fast    hold   +79    -1.9       -14.6       +80    -1.9       -15.2
-north in   fast    setup  +87    -2.0       -14.8       +87    -2.0       -14.9
-north in   fast    hold   +76    -1.9       -13.6       +76    -1.9       -13.7
-east out   fast    setup  +82    -2.0       -2.0        +83    -1.9       -2.1
+west in    fast    setup  +79    -1.9       -14.2       +79    -2.0       -14.3
+west in    fast    hold   +67    -1.9       -13.0       +67    -1.9       -13.0
+south in   fast    setup  +91    -2.0       -15.9       +90    -2.0       -14.0
+south in   fast    hold   +79    -1.9       -14.6       +79    -1.9       -12.9
+north in   fast    setup  +87    -2.0       -14.8       +86    -2.0       -14.8
+north in   fast    hold   +76    -1.9       -13.6       +75    -2.0       -13.7
+east out   fast    setup  +82    -2.0       -2.0        +82    -1.9       -2.1
 east out   fast    hold   +82    -1.9       -2.1        +82    -1.9       -2.1
 north out  fast    setup  +93    -1.9       -2.0        +93    -2.0       -2.0
-north out  fast    hold   +93    -2.0       -2.0        +92    -2.0       -2.0
+north out  fast    hold   +93    -2.0       -2.0        +93    -2.0       -2.0
 =========  ======  =====  =====  =========  ==========  =====  =========  ==========

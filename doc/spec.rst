@@ -478,10 +478,15 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
   metal and lets the router read the wire back (DRT-1010). Extraction runs
   in a session of its own, because the extractor reorders the wires in the
   database, which the router then misreads.
-* The first round's route still ends with a few router markers (R24), and
-  the stage stops there. Revision B's handed-over database is therefore
-  R22's, made by the earlier flow, which routed every net again along its
-  guides.
+* Each route is judged by the router's rule check of the whole block, run in
+  a session of its own (``flow/eco_revb_check.tcl``). The router's own
+  markers after a second route in one session named shorts that this check
+  does not find (R25), so they are reported but do not decide. The nets of
+  a violation that the check finds are routed again in a fix session of
+  their own (``flow/eco_revb_fix.tcl``), as its first route, with every
+  other net held as fixed special wiring, and their new wires are copied
+  into the stage's database. Clock nets are not routed there. A stage fails
+  if three fixes leave a violation.
 * Cells of revision A move at most 8 sites along their row and one row
   across. A resize that does not fit within that is taken back, and in the
   final stage becomes a buffer. New cells go to the nearest free site

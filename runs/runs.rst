@@ -259,3 +259,23 @@ not yet meaningful. Areas are standard cells only.
      - 0 router markers, DRC pass
      - 1,018,000 (sign-off, all standard cells)
      - ``r24_clean_clone.rst``
+   * - R25
+     - cfd1535 to 4786215 (revision B trials in scratch folders: held wiring, the router's rule check, fix sessions, the final stage)
+     - trials of the first round's route and of the final stage
+     - +0.850 (final-stage trial, own extraction)
+     - n/a
+     - +0.007 fast (final-stage trial, own extraction)
+     - 0
+     - router markers found false by the rule check, see record
+     - n/a
+     - ``r25_revb_rule_check.rst``
+   * - R26
+     - dc88228 to GDS, 6509434 for revision A's sign-off, 4786215 for revision B and the release runs (clean clone, empty build folder)
+     - revision A: GDS and whole sign-off, SIGNOFF PASS; revision B: ECO, GDS and whole sign-off, SIGNOFF PASS
+     - +0.702 (A), +0.850 (B) (sign-off)
+     - 0
+     - +0.014 (A), +0.016 (B) fast (sign-off)
+     - 0
+     - 0 rule violations in the ECO's check; DRC pass (both)
+     - 1,018,000 (A), 1,021,707 (B) (sign-off, all standard cells)
+     - ``r26_clean_clone.rst``
