@@ -16,6 +16,7 @@ Command                                            Commit       Result
 ``make signoff-revb SIGNOFF_FLAGS=--record``       ``4786215``  SIGNOFF PASS ssm_revb, 31 passed
 ``signoff run signoff/ssm.toml --release``         ``4786215``  SIGNOFF PASS ssm, 31 passed
 ``signoff run signoff/ssm_revb.toml --release``    ``4786215``  SIGNOFF PASS ssm_revb, 32 passed
+``make signoff`` (again, record compared)          ``4786215``  SIGNOFF PASS ssm, 31 passed
 =================================================  ===========  ==========================================
 
 Revision A
@@ -144,7 +145,8 @@ mode's 40 ns period.
 What was not run
 ----------------
 
-* The checks ran at three commits (``dc88228`` for revision A's stages,
-  ``6509434`` for its sign-off, ``4786215`` for revision B and both release
-  runs), not one. The commits between them change none of revision A's
-  stage inputs, and make kept its stages by their content hashes.
+* Revision A's stages were built at ``dc88228``, and every sign-off command
+  ran at ``4786215`` (revision A's first ``make signoff`` also at
+  ``6509434``). The commits between them change none of revision A's stage
+  inputs, and make kept its stages by their content hashes. No run went
+  from an empty folder to both release runs on one commit.

@@ -270,7 +270,7 @@ not yet meaningful. Areas are standard cells only.
      - n/a
      - ``r25_revb_rule_check.rst``
    * - R26
-     - dc88228 to GDS, 6509434 for revision A's sign-off, 4786215 for revision B and the release runs (clean clone, empty build folder)
+     - dc88228 to GDS, 6509434 and 4786215 for revision A's sign-off, 4786215 for revision B and the release runs (clean clone, empty build folder)
      - revision A: GDS and whole sign-off, SIGNOFF PASS; revision B: ECO, GDS and whole sign-off, SIGNOFF PASS
      - +0.702 (A), +0.850 (B) (sign-off)
      - 0
