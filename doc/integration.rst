@@ -5,9 +5,10 @@ Urson-SSM is a hardened flat block, ``ssm``, of 1,954.56 x 1,315.44 um, with
 its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
 die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
-that measured them (``runs/``): R20 is revision A's signed-off run, which R24
-and R26 rebuilt byte for byte from clean clones, and R26 is also revision B's
-signed-off ECO on it (README, Status).
+that measured them (``runs/``): R20 is revision A's signed-off run, which R24,
+R26 and R27 rebuilt byte for byte from clean clones, and R26 is also revision
+B's signed-off ECO on it, which R27 rebuilt byte for byte for release 1.1
+(README, Status).
 
 Pins
 ----

@@ -279,3 +279,13 @@ not yet meaningful. Areas are standard cells only.
      - 0 rule violations in the ECO's check; DRC pass (both)
      - 1,018,000 (A), 1,021,707 (B) (sign-off, all standard cells)
      - ``r26_clean_clone.rst``
+   * - R27
+     - 4aa8e54 for every command (clean clone, empty build folder, 8 threads)
+     - revision A: GDS and whole sign-off, SIGNOFF PASS; revision B: ECO, GDS and whole sign-off, SIGNOFF PASS; both release runs, SIGNOFF PASS
+     - +0.702 (A), +0.850 (B) (sign-off)
+     - 0
+     - +0.014 (A), +0.016 (B) fast (sign-off)
+     - 0
+     - 0 rule violations in the ECO's check; DRC pass (both)
+     - 1,018,000 (A), 1,021,707 (B) (sign-off, all standard cells)
+     - ``r27_release.rst``
