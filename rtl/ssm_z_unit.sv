@@ -1,4 +1,4 @@
-// z multiply, rounding and saturation of one superlayer.
+// Radix-4 Booth z multiply, rounding and saturation of one superlayer.
 module ssm_z_unit (
   input  logic               clk_p10,
   input  logic               clk_p11,
@@ -10,13 +10,26 @@ module ssm_z_unit (
   localparam int RC_BITS = 14;
   localparam int SCALE_BITS = 13;
   localparam int WIDTH = RC_BITS + SCALE_BITS; // product bits
+  localparam int ROWS = RC_BITS / 2;          // Booth digits of p9_rc
+  localparam int ROW_BITS = SCALE_BITS + 1;   // p9_scale times 0, 1 or 2
 
-  // Baugh-Wooley correction (2^26 + 2^13 + 2^12, modulo 2^27) and the
-  // rounding constant 512, merged into one constant row.
-  localparam logic [WIDTH-1:0] CONSTANT_ROW = (WIDTH'(1) << (WIDTH - 1))
-                                            | (WIDTH'(1) << (RC_BITS - 1))
-                                            | (WIDTH'(1) << (SCALE_BITS - 1))
-                                            | WIDTH'(512);
+  // p9_rc is recoded although both operands give seven digits, because the
+  // multiples of the 13-bit p9_scale make each row one bit narrower.
+
+  // CONSTANT ROW
+  // Every row enters the tree with its sign bit inverted, which adds
+  // 2^(ROW_BITS-1) to it. The constant row takes these back and adds the
+  // rounding constant 512, modulo 2^27.
+  function automatic logic [WIDTH-1:0] constant_row();
+    logic [WIDTH-1:0] constant;
+    constant = WIDTH'(512);
+    for (int row = 0; row < ROWS; row++) begin
+      constant = constant - (WIDTH'(1) << (2 * row + ROW_BITS - 1));
+    end
+    return constant;
+  endfunction
+
+  localparam logic [WIDTH-1:0] CONSTANT_ROW = constant_row();
 
   // TREE SHAPE
   // Column heights and adder counts are kept in plain vectors, one field of
@@ -26,15 +39,32 @@ module ssm_z_unit (
   // for a lookup.
   localparam int COUNT_BITS = 6;            // field of one column count
 
-  function automatic int product_terms(int column);
+  // A column holds the row bits from the lowest row up, then the negate bit
+  // of a row that starts there, then the constant bit.
+  function automatic int row_position(int row, int column);
+    int position;
+    position = 0;
+    for (int lower = 0; lower < row; lower++) begin
+      if (column - 2 * lower < ROW_BITS) begin
+        position++;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic int row_terms(int column);
     int count;
     count = 0;
-    for (int row = 0; row < SCALE_BITS; row++) begin
-      if (column - row >= 0 && column - row < RC_BITS) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (column - 2 * row >= 0 && column - 2 * row < ROW_BITS) begin
         count++;
       end
     end
     return count;
+  endfunction
+
+  function automatic int product_terms(int column);
+    return row_terms(column) + int'(column % 2 == 0 && column / 2 < ROWS);
   endfunction
 
   function automatic logic [WIDTH*COUNT_BITS-1:0] initial_heights();
@@ -59,7 +89,7 @@ module ssm_z_unit (
     return tallest;
   endfunction
 
-  // Dadda heights 2, 3, 4, 6, 9, 13, ... below the tallest column, last first.
+  // Dadda heights 2, 3, 4, 6, 9, ... below the tallest column, last first.
   function automatic int stage_count(int tallest);
     int count;
     int target;
@@ -131,6 +161,36 @@ module ssm_z_unit (
 
   localparam logic [STAGES*WIDTH*COUNT_BITS-1:0] REMOVED = removed_table();
 
+  // Place of the constant bit in every column and level, plus one, or zero
+  // once an adder has taken it in. A constant bit that is only ever kept
+  // reaches the final rows and needs no register.
+  function automatic logic [LEVELS*WIDTH*COUNT_BITS-1:0] constant_table();
+    logic [LEVELS*WIDTH*COUNT_BITS-1:0] places;
+    int place;
+    int removed;
+    int consumed;
+    places = '0;
+    for (int column = 0; column < WIDTH; column++) begin
+      if (CONSTANT_ROW[column]) begin
+        places[column*COUNT_BITS +: COUNT_BITS] = COUNT_BITS'(product_terms(column) + 1);
+      end
+    end
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int column = 0; column < WIDTH; column++) begin
+        place = int'(places[(stage*WIDTH + column)*COUNT_BITS +: COUNT_BITS]);
+        removed = int'(REMOVED[(stage*WIDTH + column)*COUNT_BITS +: COUNT_BITS]);
+        consumed = 3 * (removed / 2) + 2 * (removed % 2);
+        if (place > consumed) begin
+          places[((stage + 1)*WIDTH + column)*COUNT_BITS +: COUNT_BITS] =
+            COUNT_BITS'(place - consumed + (removed + 1) / 2);
+        end
+      end
+    end
+    return places;
+  endfunction
+
+  localparam logic [LEVELS*WIDTH*COUNT_BITS-1:0] CONSTANT_PLACES = constant_table();
+
   // TABLE LOOKUP
   function automatic int height_of(int level, int column);
     return int'(HEIGHTS[(level*WIDTH + column)*COUNT_BITS +: COUNT_BITS]);
@@ -138,6 +198,10 @@ module ssm_z_unit (
 
   function automatic int removed_of(int stage, int column);
     return int'(REMOVED[(stage*WIDTH + column)*COUNT_BITS +: COUNT_BITS]);
+  endfunction
+
+  function automatic int constant_place_of(int level, int column);
+    return int'(CONSTANT_PLACES[(level*WIDTH + column)*COUNT_BITS +: COUNT_BITS]);
   endfunction
 
   // COLUMN BITS
@@ -150,14 +214,41 @@ module ssm_z_unit (
     end
   end
 
-  // P10 PARTIAL PRODUCTS
-  for (genvar row = 0; row < SCALE_BITS; row++) begin : g_row
-    for (genvar bit_index = 0; bit_index < RC_BITS; bit_index++) begin : g_term
-      localparam int COLUMN = row + bit_index;
-      localparam int POSITION = (COLUMN < RC_BITS) ? row : row - (COLUMN - RC_BITS + 1);
-      localparam bit INVERT = (row == SCALE_BITS - 1) != (bit_index == RC_BITS - 1);
-      assign g_level[0].g_column[COLUMN].bits[POSITION] = INVERT ^ (p9_scale[row] & p9_rc[bit_index]);
+  // P10 BOOTH DIGITS AND ROWS
+  logic [RC_BITS:0]    rc_digits;
+  logic [ROW_BITS-1:0] scale_once;
+  logic [ROW_BITS-1:0] scale_twice;
+
+  assign rc_digits = {p9_rc, 1'b0};
+  assign scale_once = {p9_scale[SCALE_BITS-1], p9_scale};
+  assign scale_twice = {p9_scale, 1'b0};
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic [2:0]          digit;
+    logic                negate;
+    logic                once;
+    logic                twice;
+    logic [ROW_BITS-1:0] multiple;
+    logic [ROW_BITS-1:0] bits;
+
+    assign digit = rc_digits[2 * row +: 3];
+    assign negate = digit[2];
+    assign once = digit[1] ^ digit[0];
+    assign twice = (digit == 3'b100) || (digit == 3'b011);
+    assign multiple = ({ROW_BITS{once}} & scale_once) | ({ROW_BITS{twice}} & scale_twice);
+    assign bits = multiple ^ {ROW_BITS{negate}};
+
+    // A negative multiple is the inverted row plus one in its lowest column.
+    for (genvar bit_index = 0; bit_index < ROW_BITS; bit_index++) begin : g_term
+      localparam int COLUMN = 2 * row + bit_index;
+      if (bit_index == ROW_BITS - 1) begin : g_sign
+        assign g_level[0].g_column[COLUMN].bits[row_position(row, COLUMN)] = ~bits[bit_index];
+      end else begin : g_body
+        assign g_level[0].g_column[COLUMN].bits[row_position(row, COLUMN)] = bits[bit_index];
+      end
     end
+
+    assign g_level[0].g_column[2 * row].bits[row_terms(2 * row)] = negate;
   end
 
   for (genvar column = 0; column < WIDTH; column++) begin : g_constant
@@ -209,25 +300,38 @@ module ssm_z_unit (
   end
 
   // P10 REGISTERS
+  // A constant bit that reaches the final rows is wired past the registers.
   logic [WIDTH-1:0] p10_sum;
   logic [WIDTH-1:0] p10_carry;
 
   for (genvar column = 0; column < WIDTH; column++) begin : g_rows
-    if (height_of(STAGES, column) > 0) begin : g_sum
+    localparam int HEIGHT = height_of(STAGES, column);
+    localparam int CONSTANT_PLACE = constant_place_of(STAGES, column);
+    logic sum;
+    logic carry;
+
+    if (CONSTANT_PLACE == 1) begin : g_constant_sum
+      assign sum = g_level[STAGES].g_column[column].bits[0];
+    end else if (HEIGHT > 0) begin : g_sum
       always_ff @(posedge clk_p10) begin
-        p10_sum[column] <= g_level[STAGES].g_column[column].bits[0];
+        sum <= g_level[STAGES].g_column[column].bits[0];
       end
     end else begin : g_no_sum
-      assign p10_sum[column] = 1'b0;
+      assign sum = 1'b0;
     end
 
-    if (height_of(STAGES, column) > 1) begin : g_carry
+    if (CONSTANT_PLACE == 2) begin : g_constant_carry
+      assign carry = g_level[STAGES].g_column[column].bits[1];
+    end else if (HEIGHT > 1) begin : g_carry
       always_ff @(posedge clk_p10) begin
-        p10_carry[column] <= g_level[STAGES].g_column[column].bits[1];
+        carry <= g_level[STAGES].g_column[column].bits[1];
       end
     end else begin : g_no_carry
-      assign p10_carry[column] = 1'b0;
+      assign carry = 1'b0;
     end
+
+    assign p10_sum[column] = sum;
+    assign p10_carry[column] = carry;
   end
 
   // P11 FINAL ADD AND SATURATION
