@@ -2,21 +2,31 @@ import sys
 from pathlib import Path
 
 # Each edit must match exactly once in the source.
+PORT_RENAME = ("module ssm_table_port #(", "module ssm_table_port_mutant #(")
+
 MUTANTS = {
     # surviving control mutants of sign-off's mutation run
     "history_reset": [
+        PORT_RENAME,
         ("if (rst) begin\n      history_valid <= '0;", "if (1'b0) begin\n      history_valid <= '0;"),
     ],
     "read_done_high": [
+        PORT_RENAME,
         ("    read_done <= ~macro_write;\n", ""),
         ("  assign macro_write_data =", "  assign read_done = 1'b1;\n  assign macro_write_data ="),
     ],
     # functional mutants that the proof must reject
     "history_lost": [
+        PORT_RENAME,
         ("{history_valid[2:0], write_back}", "{history_valid[2:0], 1'b0}"),
     ],
     "read_done_low": [
+        PORT_RENAME,
         ("read_done <= ~macro_write;", "read_done <= 1'b0;"),
+    ],
+    # one-gate fault of the z unit that the z equivalence run must find
+    "z_half_carry": [
+        ("= a & b;", "= a | b;"),
     ],
 }
 
@@ -26,8 +36,7 @@ def main():
         sys.exit(f"usage: mutate.py {{{','.join(MUTANTS)}}} SOURCE OUTPUT")
     name, source, output = sys.argv[1:]
     text = Path(source).read_text()
-    edits = [("module ssm_table_port #(", "module ssm_table_port_mutant #(")] + MUTANTS[name]
-    for old, new in edits:
+    for old, new in MUTANTS[name]:
         count = text.count(old)
         if count != 1:
             sys.exit(f"mutate.py: {name}: {old!r} found {count} times in {source}")

@@ -44,3 +44,40 @@ formal-fault: formal-mutants
 	  grep -h 'failed assertion' $(FORMAL)/port_$$task/logfile.txt | sed 's/.*\] summary: *//'; \
 	done
 	@echo "formal-fault: the miter failed both functional mutants, as it should"
+
+# Z EQUIVALENCE
+# Both z units are simulated for every one of the 2^27 operand pairs, which is
+# a complete proof that the Booth unit gives the release 1.1 result.
+Z_EQUIV := $(FORMAL)/z_equiv
+Z_EQUIV_THREADS ?= 4
+
+.PHONY: z-equiv z-equiv-fault
+
+#   $(call z_equiv_build,FOLDER,Z_UNIT_SOURCE)
+define z_equiv_build
+	@mkdir -p $(1)
+	@verilator --cc --exe --build -j 4 --top-module ssm_z_equiv -CFLAGS -O2 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2" \
+	  -Mdir $(1) formal/ssm_z_equiv.sv formal/ssm_z_unit_r11.sv $(2) $(CURDIR)/formal/ssm_z_equiv.cpp \
+	  -o ssm_z_equiv > $(1)/build.log 2>&1 || \
+	  { tail -n 20 $(1)/build.log; echo "z-equiv: the run could not be built"; exit 1; }
+endef
+
+z-equiv:
+	$(call z_equiv_build,$(Z_EQUIV)/booth,rtl/ssm_z_unit.sv)
+	@start=$$(date +%s); \
+	$(Z_EQUIV)/booth/ssm_z_equiv $(Z_EQUIV_THREADS) | tee $(Z_EQUIV)/booth.log; \
+	status=$$?; \
+	echo "z-equiv: $$(( $$(date +%s) - start )) s on $(Z_EQUIV_THREADS) threads"; \
+	exit $$status
+
+# A half adder's carry made an OR must give a mismatch.
+z-equiv-fault:
+	@mkdir -p $(Z_EQUIV)/fault
+	@python3 formal/mutate.py z_half_carry rtl/ssm_z_unit.sv $(Z_EQUIV)/fault/ssm_z_unit.sv
+	$(call z_equiv_build,$(Z_EQUIV)/fault,$(Z_EQUIV)/fault/ssm_z_unit.sv)
+	@if $(Z_EQUIV)/fault/ssm_z_equiv $(Z_EQUIV_THREADS) stop > $(Z_EQUIV)/fault.log 2>&1; then \
+	  cat $(Z_EQUIV)/fault.log; echo "z-equiv-fault: the run passed the faulty unit"; exit 1; \
+	fi
+	@cat $(Z_EQUIV)/fault.log
+	@grep -q '^mismatch: ' $(Z_EQUIV)/fault.log || { echo "z-equiv-fault: the run failed, but on no mismatch"; exit 1; }
+	@echo "z-equiv-fault: the run found the planted fault, as it should"
