@@ -19,18 +19,86 @@ step read
 # The few buffers that synthesis left on feed-throughs; placement buffers anew.
 remove_buffers
 
+# TIE CELLS
+# Every flop's unused RESET_B needs a logic one, since the kit has no flop
+# without it. One tie cell serves up to tie_fanout cells, taken in name order
+# so that the bits of one register share it.
+proc share_ties {cell port} {
+  global block dbu tie_fanout tie_span
+  set master [[ord::get_db] findMaster $cell]
+  set cell_loads {}
+  set macro_loads {}
+  set port_loads {}
+  set ties [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $master ? $inst : [continue]}}]
+  foreach tie $ties {
+    set net [[$tie findITerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $tie} continue
+      if {[[$load getMaster] isBlock]} {
+        lappend macro_loads [list [$load getName] [[[$iterm getMTerm] getBBox] xCenter] $iterm]
+      } else {
+        lappend cell_loads [list [$load getName] $iterm]
+      }
+      $iterm disconnect
+    }
+    foreach bterm [$net getBTerms] {
+      lappend port_loads $bterm
+      $bterm disconnect
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  # A port (scan_out before stitching) keeps a tie of its own. Macro pins
+  # share one along the pin edge, within tie_span of the first.
+  set groups [lmap bterm $port_loads {list $bterm}]
+  set group {}
+  set group_macro ""
+  set group_x 0
+  foreach load [lsort -index 0 [lsort -index 1 -integer $macro_loads]] {
+    lassign $load macro x iterm
+    if {$macro ne $group_macro || [llength $group] == $tie_fanout || $x - $group_x > $tie_span * $dbu} {
+      if {[llength $group]} {
+        lappend groups $group
+      }
+      set group {}
+      set group_macro $macro
+      set group_x $x
+    }
+    lappend group $iterm
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  set cell_loads [lsort -dictionary -index 0 $cell_loads]
+  for {set first 0} {$first < [llength $cell_loads]} {incr first $tie_fanout} {
+    lappend groups [lmap load [lrange $cell_loads $first [expr {$first + $tie_fanout - 1}]] {lindex $load 1}]
+  }
+  set index 0
+  foreach group $groups {
+    set tie [odb::dbInst_create $block $master ${cell}_$index]
+    set net [odb::dbNet_create $block ${cell}_net_$index]
+    [$tie findITerm $port] connect $net
+    foreach load $group {
+      $load connect $net
+    }
+    incr index
+  }
+  return $index
+}
+
+set tie_cells [expr {[share_ties sg13g2_tiehi L_HI] + [share_ties sg13g2_tielo L_LO]}]
+
 # CORE SIZE
-# Flops count at the area of their scan twins, and every tie load at one tie
-# cell, since both are in place before the first placement.
+# Flops count at the area of their scan twins, since the swap comes before the
+# first placement.
 proc master_area {master} {
   global dbu
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set db [ord::get_db]
-set tie_area [master_area [$db findMaster sg13g2_tiehi]]
 set cell_area 0.0
 set macro_area 0.0
-set tie_loads 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -41,17 +109,8 @@ foreach inst [$block getInsts] {
   if {[dict exists $scan_twins $name]} {
     set master [$db findMaster [dict get $scan_twins $name]]
   }
-  if {$name in {sg13g2_tiehi sg13g2_tielo}} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        incr tie_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-      }
-    }
-    continue
-  }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set cell_area [expr {$cell_area + $tie_loads * $tie_area}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 foreach lib [$db getLibs] {
@@ -75,12 +134,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal [join $signal_layers -]
-
-# TIE CELLS
-foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
-  set lib [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-  repair_tie_fanout -separation 0 $lib/$cell/$port
-}
 
 # MACROS
 # Each lane keeps an edge row of geometry banks against the south or north core
@@ -281,6 +334,7 @@ puts $report [format "cell_area_um2   %.0f (estimated %.0f)" [expr {$placed_area
 puts $report [format "macro_area_um2  %.0f" $macro_area]
 puts $report [format "utilization     %.2f %%" [expr {100 * $placed_area / ($core_width * $core_height)}]]
 puts $report [format "instances       %d" [llength [$block getInsts]]]
+puts $report [format "tie_cells       %d" $tie_cells]
 puts $report [format "rows            %d" [llength [$block getRows]]]
 puts $report [format "middle_band_um  %.2f to %.2f" $band_y0 $band_y1]
 puts $report [format "lane_channel_um %.2f (pin edge to pin edge)" $lane_channel]

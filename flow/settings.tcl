@@ -73,6 +73,8 @@ set scan_twins {
 
 # PLACEMENT
 set place_density 0.60
+set tie_fanout 8                    ;# loads on one tie cell, Liberty's fanout limit
+set tie_span 20.0                   ;# um, along a macro's pin edge
 set flow_dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
