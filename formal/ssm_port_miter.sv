@@ -41,6 +41,8 @@ module ssm_port_miter #(
   logic             original_write;
   logic [7:0]       original_address;
   logic [WIDTH-1:0] original_write_data;
+  logic [WIDTH-1:0] original_write_mask;
+  logic [$clog2(WIDTH)-1:0] original_position;
   logic             original_read_done;
   logic             original_corrected;
   logic             original_uncorrectable;
@@ -66,9 +68,11 @@ module ssm_port_miter #(
     .check_single        (original_single),
     .check_double        (original_double),
     .check_corrected     (original_fixed),
+    .check_position      (original_position),
     .macro_write         (original_write),
     .macro_address       (original_address),
     .macro_write_data    (original_write_data),
+    .macro_write_mask    (original_write_mask),
     .read_done           (original_read_done),
     .corrected_event     (original_corrected),
     .uncorrectable_event (original_uncorrectable),
@@ -79,6 +83,8 @@ module ssm_port_miter #(
   logic             mutant_write;
   logic [7:0]       mutant_address;
   logic [WIDTH-1:0] mutant_write_data;
+  logic [WIDTH-1:0] mutant_write_mask;
+  logic [$clog2(WIDTH)-1:0] mutant_position;
   logic             mutant_read_done;
   logic             mutant_corrected;
   logic             mutant_uncorrectable;
@@ -104,9 +110,11 @@ module ssm_port_miter #(
     .check_single        (mutant_single),
     .check_double        (mutant_double),
     .check_corrected     (mutant_fixed),
+    .check_position      (mutant_position),
     .macro_write         (mutant_write),
     .macro_address       (mutant_address),
     .macro_write_data    (mutant_write_data),
+    .macro_write_mask    (mutant_write_mask),
     .read_done           (mutant_read_done),
     .corrected_event     (mutant_corrected),
     .uncorrectable_event (mutant_uncorrectable),
@@ -126,6 +134,7 @@ module ssm_port_miter #(
       .write      (original_write),
       .address    (original_address),
       .write_data (original_write_data),
+      .write_mask (original_write_mask),
       .read_data  (read_data)
     );
   end else begin : g_geometry
@@ -135,6 +144,7 @@ module ssm_port_miter #(
       .write      (original_write),
       .address    (original_address),
       .write_data (original_write_data),
+      .write_mask (original_write_mask),
       .read_data  (read_data)
     );
   end
@@ -172,6 +182,7 @@ module ssm_port_miter #(
     .codeword     (original_word),
     .data         (),
     .corrected    (original_fixed),
+    .error_position (original_position),
     .single_error (original_single),
     .double_error (original_double)
   );
@@ -183,6 +194,7 @@ module ssm_port_miter #(
     .codeword     (mutant_word),
     .data         (),
     .corrected    (mutant_fixed),
+    .error_position (mutant_position),
     .single_error (mutant_single),
     .double_error (mutant_double)
   );
@@ -193,7 +205,8 @@ module ssm_port_miter #(
   // and the decoder flags.
   always_comb begin
     output_pins: assert (mutant_write == original_write && mutant_address == original_address
-                         && (!original_write || mutant_write_data == original_write_data));
+                         && (!original_write || mutant_write_mask == original_write_mask
+                             && (mutant_write_data & mutant_write_mask) == (original_write_data & original_write_mask)));
     output_events: assert (mutant_corrected == original_corrected
                            && mutant_uncorrectable == original_uncorrectable
                            && mutant_dropped == original_dropped);
@@ -203,17 +216,18 @@ module ssm_port_miter #(
   // LEMMAS
   // Every register but the write-back history and the read-done flag matches.
   // The mutant's history holds the original's and at most the write-backs
-  // that the original's reset cleared. A queued word has even parity because
-  // it is the decoder's correction of a single error. While no read is
-  // pending, the captured word is the word that the macro holds.
+  // that the original's reset cleared. While no read is pending, the captured
+  // word is the word that the macro holds.
   if (LEMMAS) begin : g_lemmas
     always_comb begin
       assert (u_mutant.slot_valid == u_original.slot_valid);
       assert (u_mutant.head == u_original.head);
       assert (u_mutant.g_slot[0].address == u_original.g_slot[0].address);
       assert (u_mutant.g_slot[1].address == u_original.g_slot[1].address);
-      assert (u_mutant.g_slot[0].data == u_original.g_slot[0].data);
-      assert (u_mutant.g_slot[1].data == u_original.g_slot[1].data);
+      assert (u_mutant.g_slot[0].position == u_original.g_slot[0].position);
+      assert (u_mutant.g_slot[1].position == u_original.g_slot[1].position);
+      assert (u_mutant.g_slot[0].value == u_original.g_slot[0].value);
+      assert (u_mutant.g_slot[1].value == u_original.g_slot[1].value);
       assert (u_mutant.scrub_pointer == u_original.scrub_pointer);
       assert (u_mutant.read_checked == u_original.read_checked);
       assert (u_mutant.check_valid == u_original.check_valid);
@@ -222,8 +236,6 @@ module ssm_port_miter #(
       assert (u_mutant.check_cancel == u_original.check_cancel);
       assert (u_mutant.history_address == u_original.history_address);
       assert ((u_original.history_valid & ~u_mutant.history_valid) == '0);
-      assert (!u_original.slot_valid[0] || ^u_original.g_slot[0].data == 1'b0);
-      assert (!u_original.slot_valid[1] || ^u_original.g_slot[1].data == 1'b0);
       assert (original_read_done || original_word == read_data);
     end
   end

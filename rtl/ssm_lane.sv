@@ -88,6 +88,8 @@ module ssm_lane
   logic        crv_macro_write;
   logic [7:0]  crv_macro_address;
   logic [63:0] crv_macro_write_data;
+  logic [63:0] crv_macro_write_mask;
+  logic [5:0]  crv_position;
   logic [63:0] crv_read_data;
   logic        crv_read_done;
   logic [63:0] crv_corrected;
@@ -108,9 +110,11 @@ module ssm_lane
     .check_single        (crv_single),
     .check_double        (crv_double),
     .check_corrected     (crv_corrected),
+    .check_position      (crv_position),
     .macro_write         (crv_macro_write),
     .macro_address       (crv_macro_address),
     .macro_write_data    (crv_macro_write_data),
+    .macro_write_mask    (crv_macro_write_mask),
     .read_done           (crv_read_done),
     .corrected_event     (corrected_event[0]),
     .uncorrectable_event (uncorrectable_event[0]),
@@ -125,6 +129,7 @@ module ssm_lane
     .write      (crv_macro_write),
     .address    (crv_macro_address),
     .write_data (crv_macro_write_data),
+    .write_mask (crv_macro_write_mask),
     .read_data  (crv_read_data)
   );
 
@@ -205,6 +210,7 @@ module ssm_lane
     .codeword     (crv_word),
     .data         (crv_decoded),
     .corrected    (crv_corrected),
+    .error_position (crv_position),
     .single_error (crv_single),
     .double_error (crv_double)
   );
@@ -364,6 +370,8 @@ module ssm_lane
   logic [SUPERLAYERS-1:0]        geo_macro_write;
   logic [SUPERLAYERS-1:0][7:0]   geo_macro_address;
   logic [SUPERLAYERS-1:0][31:0]  geo_macro_write_data;
+  logic [SUPERLAYERS-1:0][31:0]  geo_macro_write_mask;
+  logic [SUPERLAYERS-1:0][4:0]   geo_position;
   logic [SUPERLAYERS-1:0][31:0]  geo_read_data;
   logic [SUPERLAYERS-1:0]        geo_read_done;
   logic [SUPERLAYERS-1:0][25:0]  geo_decoded;
@@ -389,9 +397,11 @@ module ssm_lane
       .check_single        (geo_single[s]),
       .check_double        (geo_double[s]),
       .check_corrected     (geo_corrected[s]),
+      .check_position      (geo_position[s]),
       .macro_write         (geo_macro_write[s]),
       .macro_address       (geo_macro_address[s]),
       .macro_write_data    (geo_macro_write_data[s]),
+      .macro_write_mask    (geo_macro_write_mask[s]),
       .read_done           (geo_read_done[s]),
       .corrected_event     (corrected_event[s+1]),
       .uncorrectable_event (uncorrectable_event[s+1]),
@@ -418,6 +428,7 @@ module ssm_lane
       .codeword     (geo_word[s]),
       .data         (geo_decoded[s]),
       .corrected    (geo_corrected[s]),
+      .error_position (geo_position[s]),
       .single_error (geo_single[s]),
       .double_error (geo_double[s])
     );
@@ -429,6 +440,7 @@ module ssm_lane
     .write      (geo_macro_write[0]),
     .address    (geo_macro_address[0]),
     .write_data (geo_macro_write_data[0]),
+    .write_mask (geo_macro_write_mask[0]),
     .read_data  (geo_read_data[0])
   );
 
@@ -438,6 +450,7 @@ module ssm_lane
     .write      (geo_macro_write[1]),
     .address    (geo_macro_address[1]),
     .write_data (geo_macro_write_data[1]),
+    .write_mask (geo_macro_write_mask[1]),
     .read_data  (geo_read_data[1])
   );
 
@@ -447,6 +460,7 @@ module ssm_lane
     .write      (geo_macro_write[2]),
     .address    (geo_macro_address[2]),
     .write_data (geo_macro_write_data[2]),
+    .write_mask (geo_macro_write_mask[2]),
     .read_data  (geo_read_data[2])
   );
 
@@ -456,6 +470,7 @@ module ssm_lane
     .write      (geo_macro_write[3]),
     .address    (geo_macro_address[3]),
     .write_data (geo_macro_write_data[3]),
+    .write_mask (geo_macro_write_mask[3]),
     .read_data  (geo_read_data[3])
   );
 

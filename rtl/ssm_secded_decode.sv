@@ -6,6 +6,7 @@ module ssm_secded_decode #(
   input  logic [N-1:0] codeword,
   output logic [K-1:0] data,
   output logic [N-1:0] corrected,
+  output logic [N-K-2:0] error_position,     // bit in error, for a single error
   output logic        single_error,
   output logic        double_error
 );
@@ -62,6 +63,7 @@ module ssm_secded_decode #(
   end
 
   // FLAGS
+  assign error_position = syndrome;
   assign single_error = parity;
   assign double_error = (syndrome != '0) & ~parity;
 

@@ -5,6 +5,7 @@ module ssm_sram_256x32 (
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,          // bits written, one each
   output logic [31:0] read_data
 );
 
@@ -25,7 +26,7 @@ module ssm_sram_256x32 (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        ({32{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

@@ -17,10 +17,12 @@ module ssm_table_port #(
   input  logic             check_single,      // decoder flags of the captured word
   input  logic             check_double,
   input  logic [WIDTH-1:0] check_corrected,
+  input  logic [$clog2(WIDTH)-1:0] check_position,
 
   output logic             macro_write,
   output logic [7:0]       macro_address,
   output logic [WIDTH-1:0] macro_write_data,
+  output logic [WIDTH-1:0] macro_write_mask,
   output logic             read_done,         // macro output holds a new word
 
   output logic             corrected_event,
@@ -28,17 +30,26 @@ module ssm_table_port #(
   output logic             dropped_event
 );
 
+  localparam int POSITION_BITS = $clog2(WIDTH);
+
   // QUEUE STATE
-  logic [1:0]            slot_valid;
-  logic [1:0][7:0]       slot_address;
-  logic [1:0][WIDTH-1:0] slot_data;
-  logic                  head;                // slot written back next
-  logic [7:0]            head_address;
-  logic [WIDTH-1:0]      head_data;
-  logic                  queue_busy;
+  // An entry holds the bit in error and its corrected value, and the
+  // write-back writes that bit alone through the macro's bit mask. The rest
+  // of the word is still as it was read, because a configuration write to it
+  // cancels the entry and a second request for it is never queued.
+  logic [1:0]                    slot_valid;
+  logic [1:0][7:0]               slot_address;
+  logic [1:0][POSITION_BITS-1:0] slot_position;
+  logic [1:0]                    slot_value;
+  logic                          head;        // slot written back next
+  logic [7:0]                    head_address;
+  logic [POSITION_BITS-1:0]      head_position;
+  logic                          head_value;
+  logic                          queue_busy;
 
   assign head_address = slot_address[head];
-  assign head_data = slot_data[head];
+  assign head_position = slot_position[head];
+  assign head_value = slot_value[head];
   assign queue_busy = |slot_valid;
 
   // ARBITRATION
@@ -68,7 +79,8 @@ module ssm_table_port #(
   end
 
   assign macro_write = config_write | write_back;
-  assign macro_write_data = config_write ? config_data : head_data;
+  assign macro_write_data = config_write ? config_data : {WIDTH{head_value}};
+  assign macro_write_mask = config_write ? '1 : WIDTH'(1) << head_position;
 
   // SCRUBBER
   always_ff @(posedge clk) begin
@@ -159,9 +171,10 @@ module ssm_table_port #(
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic             clk_slot;
-    logic [7:0]       address;
-    logic [WIDTH-1:0] data;
+    logic                     clk_slot;
+    logic [7:0]               address;
+    logic [POSITION_BITS-1:0] position;
+    logic                     value;
 
     ssm_clock_gate u_gate (
       .clk       (clk),
@@ -172,11 +185,13 @@ module ssm_table_port #(
 
     always_ff @(posedge clk_slot) begin
       address <= check_address;
-      data <= check_corrected;
+      position <= check_position;
+      value <= check_corrected[check_position];
     end
 
     assign slot_address[slot] = address;
-    assign slot_data[slot] = data;
+    assign slot_position[slot] = position;
+    assign slot_value[slot] = value;
   end
 
   // WRITE-BACK HISTORY
