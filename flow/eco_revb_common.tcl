@@ -412,34 +412,6 @@ proc strip_zero_extensions {def_file} {
   return [dict size $rects]
 }
 
-# Detailed route with a limit on the router's iterations, and up to two rounds
-# of antenna repair, returning the router's markers and antenna nets. Its
-# markers after the first route of a session are its own view only, and the
-# block's rule check decides.
-proc detailed_route_kept {drc_report antenna_report} {
-  global diode_cell antenna_ratio_margin filler_cells revb_route_iterations
-  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
-  step detailed_route
-  foreach round {1 2} {
-    if {![check_antennas]} break
-    remove_fillers
-    set repaired [repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin]
-    filler_placement $filler_cells
-    global_connect
-    if {!$repaired} break
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $revb_route_iterations
-    step antenna_round_$round
-  }
-  set antenna_nets [check_antennas -report_file $antenna_report]
-  set markers 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
-  return [list $markers $antenna_nets]
-}
-
 # KEPT WIRES
 # Only the named nets are routed again, and every other net keeps its wire.
 # The kept nets lose their guides for the route, because the router routes
@@ -454,6 +426,26 @@ proc net_guides {net} {
       [$guide isCongested] [$guide isConnectedToTerm]]
   }
   return $guides
+}
+
+# The named nets lose their wires, and the other routed signal nets are returned.
+proc drop_named_wires {names} {
+  global block
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {[dict exists $names [$net getName]]} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      continue
+    }
+    if {$wire ne "NULL"} {
+      lappend kept $net
+    }
+  }
+  return $kept
 }
 
 proc restore_guides {net guides} {
@@ -490,17 +482,8 @@ proc hold_nets {names def_file} {
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  foreach net [drop_named_wires $names] {
     set wire [$net getWire]
-    if {[dict exists $names [$net getName]]} {
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      continue
-    }
-    if {$wire eq "NULL"} continue
-
     set swire [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -615,24 +598,18 @@ proc fix_apart {names tag} {
 }
 
 proc route_nets {names tag} {
-  global block revb_reports revb_results
+  global revb_reports revb_results revb_route_iterations
   set unguided [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {[dict exists $names [$net getName]]} {
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      continue
-    }
-    if {$wire eq "NULL"} continue
+  foreach net [drop_named_wires $names] {
     dict set unguided $net [net_guides $net]
     $net clearGuides
   }
   puts "$tag: [dict size $names] nets routed again, [dict size $unguided] wires kept"
 
-  set result [detailed_route_kept $revb_reports/eco_revb_drc_$tag.rpt $revb_reports/eco_revb_antennas_$tag.txt]
+  # Markers after the first route of a session are the router's own view
+  # only, and the block's rule check decides.
+  set result [detailed_route_with_antennas $revb_reports/eco_revb_drc_$tag.rpt $revb_reports/eco_revb_antennas_$tag.txt \
+    -droute_end_iter $revb_route_iterations]
   dict for {net guides} $unguided {
     restore_guides $net $guides
   }

@@ -16,10 +16,11 @@ proc global_route_overflow {report args} {
 
 # Detailed route and up to two rounds of antenna repair, returning router
 # markers and antenna nets. Diodes added after detailed routing need room, so
-# the fill is taken out around each repair.
-proc detailed_route_with_antennas {drc_report antenna_report} {
+# the fill is taken out around each repair. Further arguments go to every
+# detailed_route.
+proc detailed_route_with_antennas {drc_report antenna_report args} {
   global diode_cell antenna_ratio_margin filler_cells
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 {*}$args
   step detailed_route
 
   foreach round {1 2} {
@@ -29,7 +30,7 @@ proc detailed_route_with_antennas {drc_report antenna_report} {
     filler_placement $filler_cells
     global_connect
     if {!$repaired} break
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 {*}$args
     step antenna_round_$round
   }
   set antenna_nets [check_antennas -report_file $antenna_report]
