@@ -109,3 +109,4 @@ include mk/signoff.mk
 include mk/revb.mk
 include mk/pictures.mk
 include mk/formal.mk
+include mk/area.mk

@@ -100,11 +100,13 @@ def main():
               f"{'total_um2':>10} {'share':>6}")
     with open(args.out, 'w') as report:
         report.write('Standard-cell area at the start, flops counted as their scan twins\n')
-        report.write('(hierarchical mapping; clock gates are in the total, not in logic)\n\n')
+        report.write('(hierarchical mapping; clock gates are in the total, not in logic;\n')
+        report.write('tie cells come later, from the floorplan stage)\n\n')
         report.write('BY INSTANCE, OWN CELLS OF A PARENT INCLUDED\n' + header + '\n')
         for key in sorted(total, key=lambda k: (k.count('.'), k)):
-            if key.count('.') < args.depth or key == 'ssm':
-                report.write(row(key, total[key]) + '\n')
+            figures = total[key]
+            if key.count('.') < args.depth and figures['flops'] + figures['logic'] > 0:
+                report.write(row(key, figures) + '\n')
         report.write('\nBY MODULE KIND, OWN CELLS ONLY, LARGEST FIRST\n' + header.replace('     ', ' inst', 1) + '\n')
         ranked = sorted(kinds.items(), key=lambda item: -(item[1]['flop_area'] + item[1]['logic_area'] + item[1]['gate_area']))
         for kind, figures in ranked:

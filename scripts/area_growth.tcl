@@ -48,30 +48,42 @@ if {[dict size $start_master] == 0} {
 }
 
 # UNIT OF AN INSTANCE
-# A register or gate keeps its path. A mapped gate or an added buffer takes
-# the unit of the first net on it that has a path, output first.
+# A register, gate or macro keeps its path. A mapped gate or an added cell takes
+# the unit that most of its neighbours on nets of up to 16 pins have, in rounds
+# outward from the named cells.
+set unit_by_inst [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_[a-z0-9]+)\.} [string map {\\ {}} [$inst getName]] -> name]} {
+    dict set unit_by_inst $inst $name
+  }
+}
+for {set round 0} {$round < 12} {incr round} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $unit_by_inst $inst] || [[$inst getMaster] isBlock]} continue
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > 16} continue
+      foreach pin $pins {
+        set other [$pin getInst]
+        if {[dict exists $unit_by_inst $other]} {
+          dict incr votes [dict get $unit_by_inst $other]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      dict set found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+  }
+  if {[dict size $found] == 0} break
+  set unit_by_inst [dict merge $unit_by_inst $found]
+}
 proc unit_of {inst} {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^(u_[a-z0-9]+)\.} $name -> unit]} {
-    return $unit
-  }
-  set outputs {}
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isOutputSignal]} {
-      lappend outputs [$net getName]
-    } else {
-      lappend inputs [$net getName]
-    }
-  }
-  foreach net [concat $outputs $inputs] {
-    if {[regexp {^\\?(u_[a-z0-9]+)\.} $net -> unit]} {
-      return $unit
-    }
-  }
-  return top
+  global unit_by_inst
+  return [expr {[dict exists $unit_by_inst $inst] ? [dict get $unit_by_inst $inst] : "top"}]
 }
 
 # CLASSIFICATION
@@ -148,13 +160,13 @@ foreach kind $kinds {
 puts $report [format "%-16s %8s %11.0f" removed "" [expr {-$removed_area}]]
 puts $report [format "%-16s %8s %11.0f" total "" $total]
 puts $report ""
-puts $report "area_um2 by unit (mapped gates and added cells by the nets on them)"
-puts $report [format "%-10s %s" unit [join [lmap kind $kinds {format %11s $kind}] ""]]
+puts $report "area_um2 by unit (mapped gates and added cells by their neighbours)"
+puts $report [format "%-10s%s" unit [join [lmap kind $kinds {format %15s $kind}] ""]]
 foreach unit $units {
   set row [format "%-10s" $unit]
   foreach kind $kinds {
     set value [expr {[dict exists $area "$kind $unit"] ? [dict get $area "$kind $unit"] : 0}]
-    append row [format " %10.0f" $value]
+    append row [format " %14.0f" $value]
   }
   puts $report $row
 }
