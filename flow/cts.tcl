@@ -149,9 +149,60 @@ foreach net [clock_tree_nets] {
     [$buffer findITerm X] connect $leaf_net
   }
 }
+
+# WIDE CLOCK NETS
+# The tree builder can hang more than a cluster's worth of buffers on one net
+# (16 on the status counters' root in R29), over Liberty's fanout limit of 8.
+# Such loads are split west to east into groups of a cluster's size, each
+# behind a buffer of the driver's size.
+set split_buffers 0
+set split 1
+while {$split} {
+  set split 0
+  foreach net [clock_tree_nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads [list $iterm {*}[pin_location $iterm]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $cts_cluster_size} continue
+    set master [[$driver getInst] getMaster]
+    if {[lsearch -exact $cts_buffers [$master getName]] < 0} {
+      set master [[ord::get_db] findMaster $clock_leaf_buffer]
+    }
+    set loads [lsort -real -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+      incr split_buffers
+      set buffer [odb::dbInst_create $block $master clock_split_buffer_$split_buffers]
+      set group_net [odb::dbNet_create $block clock_split_$split_buffers]
+      $group_net setSigType CLOCK
+      set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $group_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $group]
+      $buffer setLocation [expr {round($sum_x / $count * $dbu)}] [expr {round($sum_y / $count * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+    }
+    set split 1
+  }
+}
+
 detailed_placement
 global_connect
-puts "$far_sinks far clock sinks on $leaf_buffers leaf buffers"
+puts "$far_sinks far clock sinks on $leaf_buffers leaf buffers, $split_buffers buffers on wide clock nets"
 step clock_tree
 
 set ::clock_tree_built 1
