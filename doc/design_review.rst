@@ -142,3 +142,89 @@ Findings
        alone in the inner row, centred, with its pins towards the middle band
        (specification, Floorplan).
      - run R8 (raw overflow 12,995 down to 1,699, full global route 0)
+
+Area recovery for release 1.2
+-----------------------------
+
+The area recovery was reviewed against its budgets and limits before any
+change, and the write-back queue change again before its RTL, by readers who
+had the requirements and the change. They worked the cases below, and two of
+them built a small miter of the two ports. The budget figures are from run R27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - AR-1
+     - Sign-off's mutant bars count only the bench's runs, and no pending row
+       covers them in a release run. A reworked port that leaves seven control
+       survivors would fail both release runs for good while the bench is
+       locked.
+     - serious
+     - Every change runs ``make function`` and is kept only if both bars hold.
+       A survivor gets further runs of the locked bench, never a change of the
+       design.
+     - ``make function`` on each change (runs R28, R29)
+   * - AR-2
+     - Any gain above about 1.5% of the cell area no longer fits release
+       1.1's outline at 56 +- 0.5%. If either revision then missed, main would
+       hold RTL that no signed-off database matches.
+     - serious
+     - Release 1.2 is declared only with SIGNOFF PASS for both revisions.
+       Otherwise main returns to release 1.1's RTL, settings and goals.
+     - README, release sections
+   * - AR-3
+     - The four-entry write-back history of each port keeps one upset read by
+       two tracks two clocks apart to one count (DR-7). Counting it as
+       recoverable would start layout runs on a gain that cannot be had.
+     - moderate
+     - The history stays. The queue's codewords are recovered instead.
+     - bench +test=errors (burst of tracks on one corrupted word)
+   * - AR-4
+     - A new outline held only in the project's own configurations could be
+       edited after the release, while locking it at once would fail release
+       1.1's rebuild.
+     - moderate
+     - The new outline is a goal in both configurations, and the locked goal
+       of 2,572,000 um2 stays for release 1.1.
+     - ``signoff/ssm.toml``, ``signoff/ssm_revb.toml``
+   * - AR-5
+     - The queue change cuts about 41,000 um2 from the area that sets the
+       floorplan, so release 1.1's core would sit at 54.4% and fail the
+       utilization check, and the pins, macro rows and the outline that
+       revision B freezes all move.
+     - moderate
+     - The outline is derived again from the new netlist at 56% and frozen
+       again with the RTL. Both revisions are built and signed off again.
+     - own check ``utilization``, run R29
+   * - AR-6
+     - A second upset of a queued word between its read and its write-back was
+       erased by release 1.1's whole-word write. The one-bit write keeps it, so
+       the scrubber counts and corrects it one pass later, and a third upset
+       would make the word uncorrectable.
+     - minor
+     - No change. Only an upset outside the ports' inputs reaches this, and the
+       later count is the truer one. The specification states it.
+     - miter ``queue`` (equal outcomes without upsets); the bench has no upset
+       outside raw writes
+   * - AR-7
+     - An error in the overall parity bit c[0] gives syndrome 0. A mask that
+       reads syndrome 0 as no bit would leave the error stored, counted on
+       every scrub pass.
+     - none
+     - The mask is decoded from S whenever P = 1, so syndrome 0 writes c[0].
+     - miter ``queue``
+   * - AR-8
+     - The bit-mask pins (384) are new driven macro inputs, with the same setup
+       and hold arcs as the data pins. The geometry banks of superlayer 0 had
+       only 0.23 ns of SRAM clock advance at R27 against 0.35 ns planned.
+     - none
+     - Every bit-mask pin was already routed to a tie cell, so no pin is added
+       at the macro edge. Hold at the SRAM inputs is repaired to 60 + 30 ps as
+       before, at most about 64 buffers.
+     - run R29 (hold at the fast corner, revision B count)

@@ -90,6 +90,12 @@ holds a signed 13-bit phi offset (1/64 position) and a signed 13-bit z scale.
 * ``product = rc * scale``
 * ``z = clamp((product + 512) >> 10, -512, 511)``
 
+The multiplier recodes the 14-bit ``rc`` in radix-4 Booth digits, so seven
+partial products of ``scale`` are reduced instead of thirteen, and the
+sign-extension constants share one row with the rounding constant. Up to
+release 1.1 it formed all thirteen Baugh-Wooley rows. ``make z-equiv`` runs
+both units on all 2^27 operand pairs and finds the same z for every one.
+
 found = 1 and z go into the result.
 
 Errors in a result
@@ -227,7 +233,7 @@ Error correction, write-back and scrubbing
 
 When a track or the scrubber reads a word with a single error, the decoder
 makes a write-back request (at P3 for a curvature table, at P9 for a geometry
-bank), and the corrected word is written back to that macro in the first
+bank), and the corrected bit is written back to that macro in the first
 later clock in which the macro's port is free. Each macro has a write-back
 queue of two entries.
 
@@ -244,6 +250,19 @@ queue of two entries.
   pass.
 * Configuration reads report the decoder's flags in the reply and never cause
   a write-back or a count.
+
+A queue entry holds the word address, the position of the bit in error (the
+syndrome S) and that bit's corrected value. The write-back writes this one bit
+through the macro's bit mask and leaves the other bits as they are. Up to
+release 1.1 an entry held the whole corrected codeword, written with every mask
+bit set. Both give the same stored word and the same outcome at the ports,
+because the word cannot change between the read and its write-back: a
+configuration write to it cancels the write-back, and a second request for it
+is neither queued nor written. The miter ``queue`` in ``formal/`` compares the
+two ports over every input sequence. The one difference lies outside the
+ports' inputs. A second upset of the same word that lands between the read and
+the write-back was erased by the whole-word write and is kept by the one-bit
+write, to be corrected by the scrubber's next pass and counted then.
 
 The scrubber reads each macro in every clock in which the macro's port is not
 taken by a track read, a configuration access or a write-back, and walks the
@@ -400,6 +419,55 @@ in parts that the first estimate left out or underrated:
   because a read can follow every clock (about 500 flops),
 * the eight z multipliers (about 8,500 cells).
 
+Area recovery
+~~~~~~~~~~~~~
+
+The outline follows from the cell area at the start, with flops counted as
+their scan twins and tie cells included, so that is the area to recover
+without cutting function. ``make area`` maps the RTL module by module and
+ranks the units (flops apart from logic), and ``make area-growth`` splits a
+database's cell area into the synthesized start and what the flow adds after
+it, by kind and by unit. Flops are more than half of the start area
+(sg13g2_sdfrbpq_1 is 63.5 um2), so storage that the function does not read
+was the first place to look. We checked each part named above against what
+the function needs:
+
+* The hit delay stays. Hits of a frame's first three clocks must wait until
+  the last track of the frame before has read the buffer that they clear, and
+  the only other place for them is a third buffer of 832 flops.
+* The write-back queues held whole corrected codewords (40 or 72 bits an
+  entry). An entry now holds the address, the bit position and its value, and
+  the write-back writes that bit through the bit mask (section on error
+  correction), which removes 644 flops. The four-entry history of each port is
+  function (DR-7) and stays.
+* The reply line stays. A reply leaves 12 clocks after its command, a read can
+  follow every clock, and the curvature word must be read in the command's own
+  slot at P1, so up to nine replies are in flight, and each echoes its command.
+* The z multipliers recode one operand in radix-4 Booth digits (z conversion).
+* Every flop's unused ``RESET_B`` had a tie cell of its own, 8,338 ties in
+  all (7% of the start area). A tie cell now serves up to eight loads
+  (Liberty's fanout limit), the bits of one register together, and macro pins
+  share one within 20 um along the pin edge.
+
+Area mapping in synthesis was tried and not taken. ABC's area mapper gave
+34,000 um2 less at the start but took the placed setup slack from +0.74 to
++0.34 ns, with the z multipliers' final add and the window extraction on top
+(run R28). Each step was measured at synthesis and at placement with the new
+outline, at the slow corner with scan, clock gates, OCV and uncertainty:
+
+=========================  ===========  ==========  =============  ============
+Netlist                    Cell area    Logic       Die (um2)      Placed WNS
+                           (um2)        cells                      (ns)
+=========================  ===========  ==========  =============  ============
+Release 1.1                818,287      41,424      2,571,106      +0.744
+Shared ties                767,172      41,424      2,478,554      +0.761
+Shared ties, queue         726,495      41,191      2,405,023      +0.499
+Shared ties, queue, Booth  706,484      38,490      2,368,892      see R29
+=========================  ===========  ==========  =============  ============
+
+The cell area at the start is 13.7% below release 1.1's and the die 7.9%
+below, at the same 56% utilization and 1.5:1 ratio.
+
 Cell area after scan replacement is about 818,000 um2 against the planned
 580,000 um2, and the macros take 582,269 um2. At 56% utilization the core is
 1,934 x 1,293 um (ratio 1.50) and the die 1,955 x 1,315 um (run R11).
@@ -408,8 +476,9 @@ Floorplan
 ---------
 
 The outline follows from the cell area at 56% utilization with a core ratio of
-1.5, east-west the long side. Run R11 gives a die of 1,954.56 x 1,315.44 um
-(2,571,106 um2) and a core of 1,934.40 x 1,292.76 um.
+1.5, east-west the long side. Release 1.2's netlist gives a die of
+1,876.32 x 1,262.52 um (2,368,892 um2) and a core of 1,856.16 x 1,239.84 um.
+Release 1.1's die was 1,954.56 x 1,315.44 um (2,571,106 um2, run R11).
 
 Macros are never rotated, because their pins are Metal2 on one long edge. They
 are only mirrored, so that the pins face the logic that uses them.
