@@ -54,5 +54,6 @@ ci:
 	$(MAKE) function
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) formal formal-fault
+	$(MAKE) z-equiv z-equiv-fault
 	$(MAKE) place check-floorplan check-floorplan-fault
 	$(MAKE) early

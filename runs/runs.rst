@@ -289,3 +289,13 @@ not yet meaningful. Areas are standard cells only.
      - 0 rule violations in the ECO's check; DRC pass (both)
      - 1,018,000 (A), 1,021,707 (B) (sign-off, all standard cells)
      - ``r27_release.rst``
+   * - R28
+     - 2d69ef4 with one change each (two ABC scripts, shared ties, ties and queue)
+     - detailed placement of four netlists (area trials)
+     - +0.339 to +0.761 (placed)
+     - 0
+     - -0.038 to -0.149 (placed, before the tree)
+     - not routed
+     - not run
+     - 726,495 to 806,925 (start, with ties)
+     - ``r28_area_trials.rst``
