@@ -24,6 +24,10 @@ MUTANTS = {
         PORT_RENAME,
         ("read_done <= ~macro_write;", "read_done <= 1'b0;"),
     ],
+    # write-back mask one bit off, which the release 1.1 miter must reject
+    "write_mask_off": [
+        ("WIDTH'(1) << head_position", "WIDTH'(2) << head_position"),
+    ],
     # one-gate fault of the z unit that the z equivalence run must find
     "z_half_carry": [
         ("= a & b;", "= a | b;"),

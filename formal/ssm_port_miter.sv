@@ -1,7 +1,7 @@
-// Table port against one of its mutants on a shared macro, each with its own capture and decoder.
+// Table port against one of its mutants on a shared table, each with its own capture and decoder.
 module ssm_port_miter #(
   parameter int WIDTH = 32,                   // codeword bits
-  parameter int LIMIT = 192,                  // scrubbed words
+  parameter int LIMIT = 4,                    // scrubbed words, at most WORDS
   parameter bit LEMMAS = 1'b1,                // internal properties that make the induction close
   parameter int COVER = 0                     // 1 kept history, 2 extra capture
 ) (
@@ -121,32 +121,42 @@ module ssm_port_miter #(
     .dropped_event       (mutant_dropped)
   );
 
-  // SHARED MACRO
-  // Only the original drives the macro. The mutant's pins are asserted equal
+  // SHARED TABLE
+  // Only the original drives the table. The mutant's pins are asserted equal
   // to the original's in every clock, so up to the first difference the
-  // mutant reads exactly what its own macro would hold.
+  // mutant reads exactly what its own table would hold.
+  //
+  // The kit macro of 256 words with a variable bit mask takes the solver far
+  // too long, so a table of WORDS words stands in for it. It behaves as the
+  // kit model behind the wrapper does: a write merges the masked bits and
+  // keeps the read data, because the wrapper holds read enable low. The
+  // addresses are kept below WORDS and the scrubber wraps within them. Left
+  // out are the other 252 words, the scrub range of a full bank, the memory
+  // enable (always asserted here) and the BIST port.
+  localparam int WORDS = 4;
+
+  logic [WIDTH-1:0] table_word [WORDS];
+  logic [1:0]       table_address;
   logic [WIDTH-1:0] read_data;
 
-  if (WIDTH == 64) begin : g_curvature
-    ssm_sram_256x64 u_table (
-      .clk        (clk),
-      .enable     (1'b1),
-      .write      (original_write),
-      .address    (original_address),
-      .write_data (original_write_data),
-      .write_mask (original_write_mask),
-      .read_data  (read_data)
-    );
-  end else begin : g_geometry
-    ssm_sram_256x32 u_table (
-      .clk        (clk),
-      .enable     (1'b1),
-      .write      (original_write),
-      .address    (original_address),
-      .write_data (original_write_data),
-      .write_mask (original_write_mask),
-      .read_data  (read_data)
-    );
+  if (LIMIT > WORDS) begin : g_limit
+    $error("LIMIT must not exceed the %0d table words", WORDS);
+  end
+
+  assign table_address = original_address[1:0];
+
+  always_comb begin
+    assume (track_address < 8'(WORDS));
+    assume (config_address < 8'(WORDS));
+  end
+
+  always_ff @(posedge clk) begin
+    if (original_write) begin
+      table_word[table_address] <= table_word[table_address] & ~original_write_mask
+                                   | original_write_data & original_write_mask;
+    end else begin
+      read_data <= table_word[table_address];
+    end
   end
 
   // CAPTURE AND DECODE
@@ -217,7 +227,16 @@ module ssm_port_miter #(
   // Every register but the write-back history and the read-done flag matches.
   // The mutant's history holds the original's and at most the write-backs
   // that the original's reset cleared. While no read is pending, the captured
-  // word is the word that the macro holds.
+  // word is the word that the table holds. The scrubber and the queued
+  // addresses stay within the table, because an address beyond it would
+  // alias a word here.
+  //
+  // A word read for a check stays in the read data and then in the captured
+  // word until its check, unless a write at the edge after the read changed
+  // it, which cancels the check or matches the newest history entry. The two
+  // queue entries name different words. An entry's word still has odd parity
+  // and differs from the entry in its bit, because the word can change only
+  // through a configuration write, which cancels the entry.
   if (LEMMAS) begin : g_lemmas
     always_comb begin
       assert (u_mutant.slot_valid == u_original.slot_valid);
@@ -237,6 +256,28 @@ module ssm_port_miter #(
       assert (u_mutant.history_address == u_original.history_address);
       assert ((u_original.history_valid & ~u_mutant.history_valid) == '0);
       assert (original_read_done || original_word == read_data);
+      assert (u_original.scrub_pointer < 8'(LIMIT));
+      assert (u_original.g_slot[0].address < 8'(WORDS));
+      assert (u_original.g_slot[1].address < 8'(WORDS));
+      assert (!(&u_original.slot_valid) || u_original.g_slot[0].address != u_original.g_slot[1].address);
+      assert (u_original.read_address < 8'(WORDS));
+      assert (u_original.check_address < 8'(WORDS));
+      assert (!u_original.read_checked || read_data == table_word[u_original.read_address[1:0]]);
+      assert (!u_original.check_valid || u_original.check_cancel || u_original.history_match[0]
+              || original_word == table_word[u_original.check_address[1:0]]);
+    end
+
+    // word of each queue entry
+    for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+      logic [WIDTH-1:0] entry_word;
+
+      assign entry_word = table_word[u_original.g_slot[slot].address[1:0]];
+
+      always_comb begin
+        assert (!u_original.slot_valid[slot] || ^entry_word);
+        assert (!u_original.slot_valid[slot]
+                || entry_word[u_original.g_slot[slot].position] != u_original.g_slot[slot].value);
+      end
     end
   end
 

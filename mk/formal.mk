@@ -1,14 +1,18 @@
 # FORMAL
 # Miters of the table port against the two control mutants that no bench run
-# can catch, and against two functional mutants that they must reject.
+# can catch, and against two functional mutants that they must reject. A
+# second miter holds the port against the release 1.1 port, whose queue kept
+# whole words, and must reject a write-back mask one bit off.
 
 FORMAL := build/formal
 FORMAL_JOBS ?= 4
-FORMAL_PROOFS := history_curvature history_bank0 history_bank1 history_bank2 history_bank3 \
-                 read_done_bank0 read_done_bank1 read_done_bank2 read_done_bank3 \
+FORMAL_PROOFS := history_curvature history_geometry read_done_curvature read_done_geometry \
                  history_cover read_done_cover
 FORMAL_FAULTS := history_lost_fault read_done_low_fault
-FORMAL_MUTANTS := history_reset read_done_high history_lost read_done_low
+FORMAL_MUTANTS := history_reset read_done_high history_lost read_done_low write_mask_off
+RELEASE_PROOFS := geometry curvature release_cover
+RELEASE_FAULTS := write_mask_off_fault
+PORT_JOBS := $(shell expr $(FORMAL_JOBS) - 1 \| 1)
 
 .PHONY: formal formal-fault formal-mutants
 
@@ -18,32 +22,52 @@ formal-mutants:
 	  python3 formal/mutate.py $$mutant rtl/ssm_table_port.sv $(FORMAL)/mutants/$$mutant.sv || exit 1; \
 	done
 
+#   $(call formal_report,PREFIX,TASKS)
 # Every task must end in PASS: a proof by k-induction, or every cover reached.
-formal: formal-mutants
-	@status=0; \
-	sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/port formal/ssm_port.sby $(FORMAL_PROOFS) > $(FORMAL)/sby.log 2>&1 || status=1; \
-	for task in $(FORMAL_PROOFS); do \
-	  result=$$(cat $(FORMAL)/port_$$task/status 2>/dev/null || echo "no status"); \
-	  how=$$(grep -ho 'successful proof by k-induction\|Reached cover statement.*' $(FORMAL)/port_$$task/logfile.txt | head -n 1); \
+define formal_report
+	for task in $(2); do \
+	  result=$$(cat $(1)_$$task/status 2>/dev/null || echo "no status"); \
+	  how=$$(grep -ho 'successful proof by k-induction\|Reached cover statement.*' $(1)_$$task/logfile.txt | head -n 1); \
 	  echo "$$task: $$result, $$how"; \
 	  case "$$result" in PASS*) ;; *) status=1 ;; esac; \
-	done; \
+	done
+endef
+
+#   $(call formal_fault_report,PREFIX,TASKS,MITER)
+# Each fault task must give a counterexample on an output property.
+define formal_fault_report
+	for task in $(2); do \
+	  result=$$(cat $(1)_$$task/status 2>/dev/null || echo "no status"); \
+	  echo "$$task: $$result"; \
+	  case "$$result" in FAIL*) ;; *) echo "formal-fault: $$task did not fail"; exit 1 ;; esac; \
+	  grep -q 'failed assertion $(3)\.output_' $(1)_$$task/logfile.txt || \
+	    { echo "formal-fault: $$task failed, but not on an output"; exit 1; }; \
+	  grep -h 'failed assertion' $(1)_$$task/logfile.txt | sed 's/.*\] summary: *//'; \
+	done
+endef
+
+# The release 1.1 miter takes one of the jobs beside the port miters, whose
+# history proof of the curvature table is the longest.
+formal: formal-mutants
+	@status=0; start=$$(date +%s); \
+	sby -f -j $(PORT_JOBS) --prefix $(FORMAL)/port formal/ssm_port.sby $(FORMAL_PROOFS) > $(FORMAL)/sby.log 2>&1 & port=$$!; \
+	sby -f -j 1 --prefix $(FORMAL)/r11 formal/ssm_port_r11.sby $(RELEASE_PROOFS) > $(FORMAL)/r11.log 2>&1 || status=1; \
+	wait $$port || status=1; \
+	$(call formal_report,$(FORMAL)/port,$(FORMAL_PROOFS)); \
+	$(call formal_report,$(FORMAL)/r11,$(RELEASE_PROOFS)); \
+	echo "formal: $$(( $$(date +%s) - start )) s on $(FORMAL_JOBS) jobs"; \
 	exit $$status
 
-# Each functional mutant must give a counterexample on an output property.
 formal-fault: formal-mutants
 	@if sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/port formal/ssm_port.sby $(FORMAL_FAULTS) > $(FORMAL)/fault.log 2>&1; then \
 	  echo "formal-fault: the miter passed a functional mutant"; exit 1; \
 	fi
-	@for task in $(FORMAL_FAULTS); do \
-	  result=$$(cat $(FORMAL)/port_$$task/status 2>/dev/null || echo "no status"); \
-	  echo "$$task: $$result"; \
-	  case "$$result" in FAIL*) ;; *) echo "formal-fault: $$task did not fail"; exit 1 ;; esac; \
-	  grep -q 'failed assertion ssm_port_miter\.output_' $(FORMAL)/port_$$task/logfile.txt || \
-	    { echo "formal-fault: $$task failed, but not on an output"; exit 1; }; \
-	  grep -h 'failed assertion' $(FORMAL)/port_$$task/logfile.txt | sed 's/.*\] summary: *//'; \
-	done
-	@echo "formal-fault: the miter failed both functional mutants, as it should"
+	@$(call formal_fault_report,$(FORMAL)/port,$(FORMAL_FAULTS),ssm_port_miter)
+	@if sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/r11 formal/ssm_port_r11.sby $(RELEASE_FAULTS) > $(FORMAL)/r11_fault.log 2>&1; then \
+	  echo "formal-fault: the release 1.1 miter passed a faulty write-back mask"; exit 1; \
+	fi
+	@$(call formal_fault_report,$(FORMAL)/r11,$(RELEASE_FAULTS),ssm_port_r11_miter)
+	@echo "formal-fault: the miters failed every functional mutant, as they should"
 
 # Z EQUIVALENCE
 # Both z units are simulated for every one of the 2^27 operand pairs, which is
