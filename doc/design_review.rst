@@ -210,15 +210,15 @@ them built a small miter of the two ports. The budget figures are from run R27.
      - minor
      - No change. Only an upset outside the ports' inputs reaches this, and the
        later count is the truer one. The specification states it.
-     - miter ``queue`` (equal outcomes without upsets); the bench has no upset
-       outside raw writes
+     - miter of the two ports (``make formal``, equal outcomes without
+       upsets); the bench has no upset outside raw writes
    * - AR-7
      - An error in the overall parity bit c[0] gives syndrome 0. A mask that
        reads syndrome 0 as no bit would leave the error stored, counted on
        every scrub pass.
      - none
      - The mask is decoded from S whenever P = 1, so syndrome 0 writes c[0].
-     - miter ``queue``
+     - miter of the two ports (``make formal``)
    * - AR-8
      - The bit-mask pins (384) are new driven macro inputs, with the same setup
        and hold arcs as the data pins. The geometry banks of superlayer 0 had

@@ -258,8 +258,10 @@ release 1.1 an entry held the whole corrected codeword, written with every mask
 bit set. Both give the same stored word and the same outcome at the ports,
 because the word cannot change between the read and its write-back: a
 configuration write to it cancels the write-back, and a second request for it
-is neither queued nor written. The miter ``queue`` in ``formal/`` compares the
-two ports over every input sequence. The one difference lies outside the
+is neither queued nor written. A miter of the two ports
+(``formal/ssm_port_r11_miter.sv``, run by ``make formal``) proves by
+k-induction, for both word widths and a table of four words, that the stored
+words, the counts and the captured words stay equal for every input sequence. The one difference lies outside the
 ports' inputs. A second upset of the same word that lands between the read and
 the write-back was erased by the whole-word write and is kept by the one-bit
 write, to be corrected by the scrubber's next pass and counted then.
