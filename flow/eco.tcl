@@ -43,6 +43,34 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+
+# SRAM INPUT PINS
+# An SRAM input allows 0.38 to 0.60 ns of transition by corner, against the
+# core's 1.0 ns, and a net routed around a macro is longer than the repair's
+# estimate of it (R29: the curvature table's A_MEN at 0.73 ns and two bit-mask
+# pins at 0.60 and 0.67 ns after this stage). A pin over sram_pin_slew in the
+# extraction gets a buffer of its own, placed at the pin, whose input takes
+# the long wire at the core's limit. The bound is 75% of the SRAM's limit at
+# the slow corner.
+set sram_pin_slew 0.45              ;# ns
+set sram_pin_buffer sg13g2_buf_2
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= $sram_pin_slew} continue
+    set box [$iterm getBBox]
+    incr pin_buffers
+    insert_buffer -buffer_cell $sram_pin_buffer -load_pins $pin \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name sram_pin_buffer_$pin_buffers -net_name sram_pin_net_$pin_buffers
+  }
+}
+puts "$pin_buffers SRAM input pins over $sram_pin_slew ns buffered"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
