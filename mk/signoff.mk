@@ -83,12 +83,12 @@ hold-area:
 	  CHECK_DB=$(OWN_DB) HOLD_TREE_REPORT=$(TREE_REPORT) HOLD_LATER_REPORTS="$(LATER_REPAIR_REPORTS)" CHECK_OUT=$(OWN)); \
 	status=$$?; grep -E '^(PASS|FAIL)' $(OWN)/hold_area.log || tail -n 5 $(OWN)/hold_area.log; exit $$status
 
-# The design's 1.6% must fail a limit of 1%.
+# The design's share (0.93% in R29, 2.6% in release 1.1) must fail a limit of 0.1%.
 hold-area-fault:
 	@mkdir -p $(OWN)/fault
-	$(call expect_failure,$@,$(OWN)/fault/hold_area.log,^FAIL hold-area: .*limit below 1 %,\
+	$(call expect_failure,$@,$(OWN)/fault/hold_area.log,^FAIL hold-area: .*limit below 0.1 %,\
 	  $(call own_openroad,scripts/hold_area.tcl,$(OWN)/fault/hold_area.log,\
-	    CHECK_DB=$(OWN_DB) HOLD_TREE_REPORT=$(TREE_REPORT) HOLD_LATER_REPORTS="$(LATER_REPAIR_REPORTS)" CHECK_OUT=$(OWN)/fault HOLD_AREA_LIMIT=1))
+	    CHECK_DB=$(OWN_DB) HOLD_TREE_REPORT=$(TREE_REPORT) HOLD_LATER_REPORTS="$(LATER_REPAIR_REPORTS)" CHECK_OUT=$(OWN)/fault HOLD_AREA_LIMIT=0.1))
 
 # UTILIZATION AT THE START
 utilization:
