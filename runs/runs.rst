@@ -299,3 +299,13 @@ not yet meaningful. Areas are standard cells only.
      - not run
      - 726,495 to 806,925 (start, with ties)
      - ``r28_area_trials.rst``
+   * - R29
+     - cd67e5c (clean clone, 8 threads), tree stage again at 3be4db9, sign-off at aa7262a
+     - revision A: GDS and whole sign-off, SIGNOFF FAIL (electrical: three SRAM pins over their slew limit); revision B stopped in its final stage
+     - +0.463 (sign-off)
+     - 0
+     - +0.036 fast (sign-off)
+     - 0
+     - 0 markers; DRC pass
+     - 872,552 (sign-off, all standard cells)
+     - ``r29_first_full_run.rst``
