@@ -10,6 +10,11 @@ R26 and R27 rebuilt byte for byte from clean clones, and R26 is also revision
 B's signed-off ECO on it, which R27 rebuilt byte for byte for release 1.1
 (README, Status).
 
+These are release 1.1's figures. Release 1.2, which main is being prepared
+for, keeps the ports, pin edges and pin order, but its die is 1,876.32 x
+1,262.52 um, so pin positions, clock latencies and timing-model figures
+change with it. This note is renewed from release 1.2's run.
+
 Pins
 ----
 
