@@ -398,13 +398,17 @@ proc strip_zero_extensions {def_file} {
       if {$layer eq ""} {
         fail "net $name: no layer for the zero extension at ($x, $y)"
       }
+      # A segment no longer than half a width (an SRAM output in R30) moves its
+      # end to one unit short of the other end, and the end's extension then
+      # draws a little more metal onto the pin, never less.
       set half [expr {[$layer getWidth] / 2}]
       set length [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$length <= $half} {
-        fail "net $name: the segment at ($x, $y) is shorter than half its width"
+      set move [expr {min($half, $length - 1)}]
+      if {$move < 1} {
+        fail "net $name: the segment at ($x, $y) is too short to move its end"
       }
-      set x [expr {$x + $half * (($other_x > $x) - ($other_x < $x))}]
-      set y [expr {$y + $half * (($other_y > $y) - ($other_y < $y))}]
+      set x [expr {$x + $move * (($other_x > $x) - ($other_x < $x))}]
+      set y [expr {$y + $move * (($other_y > $y) - ($other_y < $y))}]
       lset ops $index [list point $x $y $id]
     }
     encode_ops $wire $ops $name
