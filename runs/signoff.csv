@@ -4,18 +4,18 @@ ssm,bench_frame_clear_cycles,8
 ssm,bench_latency_cycles,12
 ssm,bench_workload_end_ns,53078
 ssm,bench_workload_start_ns,29078
-ssm,cell_area_um2,1.018e+06
-ssm,core_area_um2,2.50071e+06
-ssm,die_area_um2,2.57111e+06
+ssm,cell_area_um2,872637
+ssm,core_area_um2,2.30134e+06
+ssm,die_area_um2,2.36889e+06
 ssm,excepted_endpoints,0
 ssm,exceptions,1
-ssm,hold_slack_ns,0.014009
+ssm,hold_slack_ns,0.036182
 ssm,period_ns,7.5
-ssm,power_mw,118.425
-ssm,setup_slack_ns,0.701691
-ssm,synth_cells,41434
-ssm,timed_endpoints,29078
-ssm,wire_length_um,3.0547e+06
+ssm,power_mw,112.844
+ssm,setup_slack_ns,0.639957
+ssm,synth_cells,38500
+ssm,timed_endpoints,26918
+ssm,wire_length_um,2.95978e+06
 ssm_revb,bench_cycles,7111
 ssm_revb,bench_frame_clear_cycles,8
 ssm_revb,bench_latency_cycles,12

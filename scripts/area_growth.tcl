@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
     add hold_buffers $unit $cell_area
   } elseif {[regexp {^(input|output)\d} $name]} {
     add port_buffers $unit $cell_area
-  } elseif {[regexp {^(place|fanout|res|wire|load_slew|rebuffer|split|max_|gain|buffer)} $name]} {
+  } elseif {[regexp {^(place|fanout|res|wire|load_slew|rebuffer|split|max_|gain|buffer|sram_pin_buffer|slew_buffer)} $name]} {
     add repair_buffers $unit $cell_area
   } elseif {[string match "sg13g2_tie*" [$master getName]]} {
     add ties $unit $cell_area
