@@ -6,8 +6,8 @@ extraction shows over 0.45 ns a buffer of its own in the ECO stage (R29), with
 R29's databases up to the route copied into its empty build folder. Their
 inputs had not changed, so ``make gds THREADS=8`` kept them and ran the ECO
 stage and the GDS. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` then ran
-at the same commit, after a pull to ``aa7262a`` that changed no stage input,
-and renewed the record (``runs/signoff.csv``) instead of comparing it.
+at the same commit and renewed the record (``runs/signoff.csv``) instead of
+comparing it.
 
 Revision A
 ----------

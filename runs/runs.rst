@@ -310,7 +310,7 @@ not yet meaningful. Areas are standard cells only.
      - 872,552 (sign-off, all standard cells)
      - ``r29_first_full_run.rst``
    * - R30
-     - 06a66f5 (clean clone, 8 threads, R29's databases to the route kept by their inputs), sign-off after a pull to aa7262a
+     - 06a66f5 (clean clone, 8 threads, R29's databases to the route kept by their inputs)
      - revision A: ECO, GDS and whole sign-off, SIGNOFF PASS (record renewed)
      - +0.640 (A) (sign-off)
      - 0
