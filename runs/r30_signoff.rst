@@ -107,3 +107,39 @@ Wire (um)                         3,054,700           2,959,779
 Global route overflow             0                   0
 Hold buffers (own check)          2.57%               0.93%
 ================================  ==================  ==================
+
+Revision B
+----------
+
+``make eco-revb-final THREADS=8`` in the same clone first stopped at the end
+of the first stage's route::
+
+   ERROR: net u_lane0.u_geo_sl2.read_data\[13\]: the segment at (1040550, 129990) is shorter than half its width
+
+The router had ended lane 0's bank 2 output on its pin with a Metal2 stub no
+longer than half a wire width, which the rewrite of zero-extension ends
+could not move half a width inside. ``9206787`` moves such an end to one
+unit short of the segment's other end, and the stages ran again. The first
+stage left 0.71% of the instances changed, hold -0.006 ns at the fast corner
+and 596 pins over 0.6 ns before its repair. The final stage's rounds then
+read::
+
+   round_1             84 pins over 0.58 ns (worst 0.840 ns), 1 hold endpoints under 0
+   round_2             21 pins over 0.58 ns (worst 0.750 ns), 0 hold endpoints under 0
+   round_3             16 pins over 0.58 ns (worst 0.910 ns), 0 hold endpoints under 0
+
+The pins left are on a few long nets of revision A's repair tree from the
+middle band to the bit-mask gates (sg13g2_o21ai_1) at lane 0's bank pins,
+for example ``net12297``: a sg13g2_buf_8 at y = 544 um drives gates at
+y = 151 um spread over 560 um in x, past the curvature table. The final
+stage gives a driver its next size or puts a sg13g2_buf_4 beside it, which
+cannot shorten a wire: round 1 tried both on ``net12297`` and round 3 found
+it worse (0.91 ns). Revision A, with its 1.0 ns limit, left these nets at
+0.6 to 0.75 ns. Their loads are the bit-mask gates that the queue change
+added at the bank pins; we did not compare them with release 1.1's nets.
+
+Revision B therefore has no sign-off on main yet. The next run will build
+revision A's repairs of signal nets to revision B's 0.6 ns, as its clock
+tree already is, so that revision B's ECO keeps to hold and the last
+transition misses, or give the final stage a repeater halfway along a
+long wire.

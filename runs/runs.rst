@@ -311,11 +311,11 @@ not yet meaningful. Areas are standard cells only.
      - ``r29_first_full_run.rst``
    * - R30
      - 06a66f5 (clean clone, 8 threads, R29's databases to the route kept by their inputs)
-     - revision A: ECO, GDS and whole sign-off, SIGNOFF PASS (record renewed)
+     - revision A: ECO, GDS and whole sign-off, SIGNOFF PASS (record renewed); revision B: first stage 0.71% changed, final stage not converging (16 pins over 0.58 ns after three rounds)
      - +0.640 (A) (sign-off)
      - 0
-     - +0.036 (A) fast (sign-off)
+     - +0.036 (A) fast (sign-off); -0.006 (B) fast after its first stage
      - 0
-     - 0 markers; DRC and LVS pass
+     - 0 markers; DRC and LVS pass (A)
      - 872,637 (A) (sign-off, all standard cells)
      - ``r30_signoff.rst``
