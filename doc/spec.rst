@@ -464,7 +464,7 @@ Netlist                    Cell area    Logic       Die (um2)      Placed WNS
 Release 1.1                818,287      41,424      2,571,106      +0.744
 Shared ties                767,172      41,424      2,478,554      +0.761
 Shared ties, queue         726,495      41,191      2,405,023      +0.499
-Shared ties, queue, Booth  706,484      38,490      2,368,892      see R29
+Shared ties, queue, Booth  706,484      38,490      2,368,892      +0.899
 =========================  ===========  ==========  =============  ============
 
 The cell area at the start is 13.7% below release 1.1's and the die 7.9%
