@@ -127,6 +127,8 @@ read::
    round_1             84 pins over 0.58 ns (worst 0.840 ns), 1 hold endpoints under 0
    round_2             21 pins over 0.58 ns (worst 0.750 ns), 0 hold endpoints under 0
    round_3             16 pins over 0.58 ns (worst 0.910 ns), 0 hold endpoints under 0
+   round_4             22 pins over 0.58 ns (worst 0.870 ns), 0 hold endpoints under 0
+   ERROR: not converging: round 4 leaves 22 misses after 16, listed in build/flow_revb/reports/eco_revb_final_slew_4.txt
 
 The pins left are on a few long nets of revision A's repair tree from the
 middle band to the bit-mask gates (sg13g2_o21ai_1) at lane 0's bank pins,

@@ -311,7 +311,7 @@ not yet meaningful. Areas are standard cells only.
      - ``r29_first_full_run.rst``
    * - R30
      - 06a66f5 (clean clone, 8 threads, R29's databases to the route kept by their inputs)
-     - revision A: ECO, GDS and whole sign-off, SIGNOFF PASS (record renewed); revision B: first stage 0.71% changed, final stage not converging (16 pins over 0.58 ns after three rounds)
+     - revision A: ECO, GDS and whole sign-off, SIGNOFF PASS (record renewed); revision B: first stage 0.71% changed, final stage stopped as not converging (16 pins over 0.58 ns after three rounds, 22 after four)
      - +0.640 (A) (sign-off)
      - 0
      - +0.036 (A) fast (sign-off); -0.006 (B) fast after its first stage
