@@ -18,18 +18,109 @@ foreach {layer adjustment} $route_layer_adjustments {
 set channel [open $revb_results/start_cells.txt]
 set start_cells [read $channel]
 close $channel
+set clock_nets [dict create]
+foreach net [clock_tree_nets] {
+  dict set clock_nets [$net getName] 1
+}
 step constraints
 
-# A sg13g2_buf_4 beside a driver takes over its net's wire and loads.
+# A buffer beside a driver takes over its net's wire and loads. It is a
+# sg13g2_buf_4, or the driver's own size where that is a larger buffer, since
+# a weaker one in front of a sg13g2_buf_8 made its net slower (R30).
 proc buffer_driver {name net round} {
   global block dbu buffered
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
+  set cell sg13g2_buf_4
+  if {[regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]]} {
+    set cell [[$inst getMaster] getName]
+  }
   incr buffered
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+  insert_buffer -buffer_cell $cell -net $net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name slew_buffer_${round}_$buffered -net_name slew_net_${round}_$buffered
-  puts "buffered [get_full_name $net] after $name ([[$inst getMaster] getName])"
+  puts "buffered [get_full_name $net] after $name ([[$inst getMaster] getName]) with $cell"
+}
+
+# LONG NETS
+# A driver cannot mend a net whose loads lie far away, whatever its size: R30's
+# net12297 (0.35 pF, 2.2 kohm of wire from the middle band to lane 0's
+# bit-mask gates) rose from 0.84 to 0.91 ns over three rounds of resizing and
+# buffering at the driver. The loads beyond split_reach are grouped by place,
+# no group wider than split_span, and each group gets a sg13g2_buf_4 at its
+# centre. A lone load gets its buffer halfway along the wire instead. An
+# antenna diode goes with the group around it, and a group of diodes alone
+# stays on the driver's net.
+set split_reach 150                 ;# um, driver to load
+set split_span 150                  ;# um, half perimeter of a group
+proc split_far_loads {net round} {
+  global split_reach split_span dbu split
+  set driver {}
+  set far {}
+  foreach pin [get_pins -of_objects $net] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set place [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $place
+    } else {
+      lappend far [list $pin {*}$place [string equal [[$inst getMaster] getName] sg13g2_antennanp]]
+    }
+  }
+  if {![llength $driver]} {
+    return 0
+  }
+  lassign $driver driver_x driver_y
+  set loads {}
+  foreach load $far {
+    lassign $load pin x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $split_reach} {
+      lappend loads $load
+    }
+  }
+
+  # Groups as {pins min_x min_y max_x max_y gates}
+  set groups {}
+  foreach load [lsort -real -index 1 $loads] {
+    lassign $load pin x y diode
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] pins min_x min_y max_x max_y gates
+      set min_x [expr {min($min_x, $x)}]
+      set min_y [expr {min($min_y, $y)}]
+      set max_x [expr {max($max_x, $x)}]
+      set max_y [expr {max($max_y, $y)}]
+      if {$max_x - $min_x + $max_y - $min_y <= $split_span} {
+        lappend pins $pin
+        lset groups $index [list $pins $min_x $min_y $max_x $max_y [expr {$gates + !$diode}]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $pin] $x $y $x $y [expr {!$diode}]]
+    }
+  }
+
+  set count 0
+  foreach group $groups {
+    lassign $group pins min_x min_y max_x max_y gates
+    if {$gates == 0} continue
+    set x [expr {($min_x + $max_x) / 2.0}]
+    set y [expr {($min_y + $max_y) / 2.0}]
+    if {[llength $pins] == 1} {
+      set x [expr {($x + $driver_x) / 2.0}]
+      set y [expr {($y + $driver_y) / 2.0}]
+    }
+    incr split
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+      -buffer_name split_buffer_${round}_$split -net_name split_net_${round}_$split
+  }
+  if {$count} {
+    puts [format "split %s: %d loads beyond %d um in %d groups" [get_full_name $net] [llength $loads] $split_reach $count]
+  }
+  return $count
 }
 
 # EXTRACTION ROUNDS
@@ -70,12 +161,19 @@ for {set round 1} {1} {incr round} {
   set previous $count
 
   # DRIVERS OVER THE TARGET
-  # A logic cell is given its next larger size. A register keeps its size and
-  # its clock pin's net, and a cell without a larger size keeps its own: a
-  # sg13g2_buf_4 beside the driver then takes over the net's wire and loads.
+  # Far loads are split off first, and a buffer that has split its net keeps
+  # its size. A logic cell is given its next larger size. A register keeps its
+  # size and its clock pin's net, and a cell without a larger size keeps its
+  # own: a buffer beside the driver then takes over the net's wire and loads,
+  # unless the net was split.
+  # The clock tree is frozen, so a clock pin over the target is left to sign-off.
   set drivers [dict create]
   dict for {pin slew} $over {
     set net [get_nets -of_objects [get_pins $pin]]
+    if {[dict exists $clock_nets [[sta::sta_to_db_net $net] getName]]} {
+      puts "clock pin $pin at $slew ns left as it is"
+      continue
+    }
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       dict set drivers [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]] $net
     }
@@ -85,6 +183,7 @@ for {set round 1} {1} {incr round} {
   set placed [lock_placed_cells]
   global_route -start_incremental
   set buffered 0
+  set split 0
   set resized {}
   set buffer_drivers {}
   dict for {name net} $drivers {
@@ -93,6 +192,8 @@ for {set round 1} {1} {incr round} {
       fail "driver $name not found in the database"
     }
     set master [$inst getMaster]
+    set split_groups [split_far_loads $net $round]
+    if {$split_groups && [string match sg13g2_buf_* [$master getName]]} continue
     set larger ""
     if {[$master findMTerm CLK] eq "NULL" && [regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
       foreach candidate {2 4 8 16} {
@@ -106,7 +207,7 @@ for {set round 1} {1} {incr round} {
       $inst swapMaster [$db findMaster $larger]
       lappend resized $name
       puts "resized $name from [$master getName] to $larger"
-    } else {
+    } elseif {!$split_groups} {
       lappend buffer_drivers $name
     }
   }
@@ -141,12 +242,12 @@ for {set round 1} {1} {incr round} {
     append moves "; for the buffers in place of resizes, $buffer_moves"
   }
   set resized [expr {[llength $resized] - [llength $reverted]}]
-  puts "round $round: $resized resized, $buffered buffered, $delayed hold buffers"
+  puts "round $round: $resized resized, $buffered buffered, $split split buffers, $delayed hold buffers"
   step repair_$round
 
   lassign [route_touched_nets $placed final_$round] routed markers violations antenna_nets
-  lappend history [format "repair_%d            %d resized, %d slew buffers, %d hold buffers, %d nets routed, %d router markers, %d rule violations, %d antenna nets, %s" \
-    $round $resized $buffered $delayed $routed $markers $violations $antenna_nets $moves]
+  lappend history [format "repair_%d            %d resized, %d slew buffers, %d split buffers, %d hold buffers, %d nets routed, %d router markers, %d rule violations, %d antenna nets, %s" \
+    $round $resized $buffered $split $delayed $routed $markers $violations $antenna_nets $moves]
   if {$violations > 0} {
     fail "round $round: $violations rule violations, listed in $revb_reports/eco_revb_rules_final_${round}*.rpt"
   }
