@@ -60,7 +60,7 @@ proc split_far_loads {net round} {
   foreach pin [get_pins -of_objects $net] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [$inst getBBox]
-    set place [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     if {[get_property $pin direction] eq "output"} {
       set driver $place
     } else {
