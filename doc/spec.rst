@@ -534,11 +534,18 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
 
 * The ECO (``flow/eco_revb.tcl``) repairs transition, then hold, then
   setup, with the resizer. A final stage (``flow/eco_revb_final.tcl``) then
-  works in rounds on the extraction alone: each round gives every driver of
-  a net with a pin over 0.58 ns a larger size, or a ``sg13g2_buf_4`` where
-  the cell has no larger size or is a register, puts a buffer in front of
-  every hold endpoint under 0, and routes what it changed. It ends when
-  nothing is left and stops when a round does not lower the count.
+  works in rounds on the extraction alone. In each round, a net with a pin
+  over 0.58 ns has its loads beyond 150 um of the driver split off in groups
+  no wider than 150 um (half perimeter), each behind a ``sg13g2_buf_4`` at
+  its centre, or halfway along the wire for a lone load. The driver of every
+  such net gets a larger size, or a buffer beside it where the cell has no
+  larger size or is a register and the net was not split. A buffer in front
+  of every hold endpoint under 0 follows, and the round routes what it
+  changed. The stage ends when nothing is left and stops when a round does
+  not lower the count. The split was added after R30, where long nets of
+  revision A's repair tree from the middle band to lane 0's bit-mask gates
+  (0.3 pF and about 2 kohm of wire) stayed over the target whatever their
+  driver, and R31 then ended in three rounds (84, 5 and no pins over).
 * Only the nets of new, resized or moved cells are routed again, with the
   kept nets whose wires pass over those cells. Every other net keeps its
   wire, so a round moves only what it routes and what the router rips up

@@ -21,16 +21,16 @@ ssm_revb,bench_frame_clear_cycles,8
 ssm_revb,bench_latency_cycles,12
 ssm_revb,bench_workload_end_ns,53078
 ssm_revb,bench_workload_start_ns,29078
-ssm_revb,cell_area_um2,1.02171e+06
-ssm_revb,core_area_um2,2.50071e+06
-ssm_revb,die_area_um2,2.57111e+06
+ssm_revb,cell_area_um2,876542
+ssm_revb,core_area_um2,2.30134e+06
+ssm_revb,die_area_um2,2.36889e+06
 ssm_revb,excepted_endpoints,0
 ssm_revb,exceptions,1
-ssm_revb,hold_slack_ns,0.015729
+ssm_revb,hold_slack_ns,0.020399
 ssm_revb,period_ns,7.5
-ssm_revb,power_mw,118.541
-ssm_revb,revb_changed_pct,0.717747
-ssm_revb,setup_slack_ns,0.850266
-ssm_revb,synth_cells,41434
-ssm_revb,timed_endpoints,29078
-ssm_revb,wire_length_um,3.0584e+06
+ssm_revb,power_mw,112.918
+ssm_revb,revb_changed_pct,0.912979
+ssm_revb,setup_slack_ns,0.743118
+ssm_revb,synth_cells,38500
+ssm_revb,timed_endpoints,26918
+ssm_revb,wire_length_um,2.9656e+06
