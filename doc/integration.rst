@@ -1,19 +1,14 @@
 Urson-SSM integration
 =====================
 
-Urson-SSM is a hardened flat block, ``ssm``, of 1,954.56 x 1,315.44 um, with
+Urson-SSM is a hardened flat block, ``ssm``, of 1,876.32 x 1,262.52 um, with
 its supply pins on TopMetal1 and its signal pins on Metal2 and Metal3 at the
 die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
-that measured them (``runs/``): R20 is revision A's signed-off run, which R24,
-R26 and R27 rebuilt byte for byte from clean clones, and R26 is also revision
-B's signed-off ECO on it, which R27 rebuilt byte for byte for release 1.1
-(README, Status).
-
-These are release 1.1's figures. Release 1.2, which main is being prepared
-for, keeps the ports, pin edges and pin order, but its die is 1,876.32 x
-1,262.52 um, so pin positions, clock latencies and timing-model figures
-change with it. This note is renewed from release 1.2's run.
+that measured them (``runs/``): R30 is revision A's signed-off run and R31
+revision B's signed-off ECO on it, and R32 rebuilt both byte for byte from a
+clean clone for release 1.2 (README, Release 1.2). Release 1.1's figures, for
+its die of 1,954.56 x 1,315.44 um, are in this note at that release's commit.
 
 Pins
 ----
@@ -21,30 +16,30 @@ Pins
 Every signal pin is 0.2 um wide, on the die edge. Positions run along the
 edge from the die's south-west corner, so a west or east pin is given by its
 height and a south or north pin by its distance from the west edge. The table
-is written by ``scripts/pin_table.py`` from the routed DEF of R20.
+is written by ``scripts/pin_table.py`` from the routed DEF of R30.
 
 ===============  =====  ======  =========  =======  ======================
 Port             Edge   Layer   From (um)  To (um)  Order                 
 ===============  =====  ======  =========  =======  ======================
-seg_sl0[35:0]    west   Metal3  412.02     532.14   bit 0 at the south end
-seg_sl1[35:0]    west   Metal3  535.50     641.34   bit 0 at the south end
-seg_frame        west   Metal3  644.28     644.28
-seg_tag[3:0]     west   Metal3  646.80     655.20   bit 0 at the south end
-clk              west   Metal3  657.72     657.72
-seg_sl2[35:0]    west   Metal3  674.10     779.94   bit 0 at the south end
-seg_sl3[35:0]    west   Metal3  783.30     903.42   bit 0 at the south end
-rst_n            south  Metal2  1748.64    1748.64
-trk0_valid       south  Metal2  1751.52    1751.52
-trk0_data[31:0]  south  Metal2  1753.92    1840.80  bit 0 at the west end
-trk1_valid       south  Metal2  1843.68    1843.68
-trk1_data[31:0]  south  Metal2  1846.56    1932.96  bit 0 at the west end
+seg_sl0[35:0]    west   Metal3  411.60     519.12   bit 0 at the south end
+seg_sl1[35:0]    west   Metal3  522.06     614.88   bit 0 at the south end
+seg_frame        west   Metal3  617.82     617.82
+seg_tag[3:0]     west   Metal3  620.34     628.74   bit 0 at the south end
+clk              west   Metal3  631.26     631.26
+seg_sl2[35:0]    west   Metal3  647.64     740.46   bit 0 at the south end
+seg_sl3[35:0]    west   Metal3  743.40     850.92   bit 0 at the south end
+rst_n            south  Metal2  1748.16    1748.16
+trk0_valid       south  Metal2  1749.60    1749.60
+trk0_data[31:0]  south  Metal2  1751.04    1801.92  bit 0 at the west end
+trk1_valid       south  Metal2  1803.36    1803.36
+trk1_data[31:0]  south  Metal2  1804.80    1855.20  bit 0 at the west end
 res0_valid       east   Metal3  151.20     151.20
 res0_data[55:0]  east   Metal3  152.88     260.40   bit 0 at the south end
-res1_valid       east   Metal3  1055.04    1055.04
-res1_data[55:0]  east   Metal3  1057.14    1164.24  bit 0 at the south end
-scan_en          north  Metal2  1752.48    1752.48
-scan_in[7:0]     north  Metal2  1763.52    1840.80  bit 0 at the west end
-scan_out[7:0]    north  Metal2  1851.84    1929.12  bit 0 at the west end
+res1_valid       east   Metal3  1002.12    1002.12
+res1_data[55:0]  east   Metal3  1004.22    1111.32  bit 0 at the south end
+scan_en          north  Metal2  1750.56    1750.56
+scan_in[7:0]     north  Metal2  1756.80    1801.92  bit 0 at the west end
+scan_out[7:0]    north  Metal2  1808.16    1852.80  bit 0 at the west end
 ===============  =====  ======  =========  =======  ======================
 
 The supply pins are the TopMetal1 straps (``VDD`` and ``VSS``), which run
@@ -53,24 +48,24 @@ north-south over the whole die.
 Clock
 -----
 
-``clk`` enters on the west edge at 657.72 um, in the middle band. A
+``clk`` enters on the west edge at 631.26 um, in the middle band. A
 ``sg13g2_buf_16`` beside the pin drives the tree, whose leaves are at most
 eight registers on a ``sg13g2_buf_4`` or larger. The chip must drive ``clk``
 with a sharp edge (see Timing models).
 
 The clock arrival at the registers, counted from the edge at the ``clk``
-pin, as sign-off measured it on R20 (mean of the register clock pins):
+pin, as sign-off measured it on R30 (mean of the register clock pins):
 
 ===========  ============  =====================================
 Corner       Mean arrival  SRAM clock ahead of the mean (tree stage)
 ===========  ============  =====================================
-slow         2.724 ns      0.39 to 0.83 ns
-typical      1.759 ns
-fast         1.223 ns      0.23 to 0.37 ns
+slow         2.508 ns      0.59 to 0.88 ns
+typical      1.620 ns
+fast         1.125 ns      0.24 to 0.37 ns
 ===========  ============  =====================================
 
-Registers on port paths lie within 0.298 ns of the mean at every corner, and
-the slowest clock pin slew at the typical corner is 108 ps (sign-off, R20).
+Registers on port paths lie within 0.315 ns of the mean at every corner, and
+the slowest clock pin slew at the typical corner is 54 ps (sign-off, R30).
 
 The SRAM clocks are taken from the tree ahead of the registers' mean arrival,
 so that a register wired straight to an SRAM input meets the input's hold
@@ -99,21 +94,21 @@ mode's 40 ns period). The chains are stitched by location after placement.
 =====  ======  ================  ==================
 Chain  Flops   Scan input        Scan output
 =====  ======  ================  ==================
-0      880     ``scan_in[0]``    ``scan_out[0]``
-1      881     ``scan_in[1]``    ``scan_out[1]``
-2      881     ``scan_in[2]``    ``scan_out[2]``
-3      881     ``scan_in[3]``    ``scan_out[3]``
-4      880     ``scan_in[4]``    ``scan_out[4]``
-5      881     ``scan_in[5]``    ``scan_out[5]``
-6      881     ``scan_in[6]``    ``scan_out[6]``
-7      881     ``scan_in[7]``    ``scan_out[7]``
+0      801     ``scan_in[0]``    ``scan_out[0]``
+1      801     ``scan_in[1]``    ``scan_out[1]``
+2      801     ``scan_in[2]``    ``scan_out[2]``
+3      802     ``scan_in[3]``    ``scan_out[3]``
+4      801     ``scan_in[4]``    ``scan_out[4]``
+5      801     ``scan_in[5]``    ``scan_out[5]``
+6      801     ``scan_in[6]``    ``scan_out[6]``
+7      802     ``scan_in[7]``    ``scan_out[7]``
 =====  ======  ================  ==================
 
 Each chain takes one eighth of the flops, by height from the south, and
 snakes through its band in strips of four rows. A chain is shifted in as
-many clocks as it has flops, and the longest takes 881 clocks, 35.2 us at
+many clocks as it has flops, and the longest takes 802 clocks, 32.1 us at
 25 MHz. The own check ``scan-shift`` shifts a pattern through all eight
-chains on the routed netlist (R20).
+chains on the routed netlist (R30).
 
 ``scan_en`` must be low in function mode. Clock gates pass the clock while
 ``scan_en`` is high. The shift mode's constraints give every scan pin 10 ns
@@ -135,12 +130,12 @@ VDD 37.5 um and VSS 112.5 um above the die's south edge
 (``signoff/ssm.power.toml``, written by ``scripts/feed_points.tcl``).
 
 ================================  =================================
-Figure                            Value (sign-off, R20)
+Figure                            Value (sign-off, R30)
 ================================  =================================
-Power at the sustained workload   118.4 mW (33.7 mW clock, 41.2 mW
-                                  SRAMs, 0.015 mW leakage)
-Static IR drop, worst rail        1.86 mV, 0.155% of 1.2 V
-Share of the 3% left to the chip  2.845%
+Power at the sustained workload   112.8 mW (30.7 mW clock, 41.4 mW
+                                  SRAMs, 0.013 mW leakage)
+Static IR drop, worst rail        2.27 mV, 0.189% of 1.2 V
+Share of the 3% left to the chip  2.811%
 ================================  =================================
 
 A chip grid at a wider pitch, or one that reaches fewer of our straps, raises
@@ -190,7 +185,7 @@ times each corner's models against the flat block with its derates.
 Revision A and revision B
 -------------------------
 
-Revision B is a timing ECO on revision A's signed-off routed database (R26).
+Revision B is a timing ECO on revision A's signed-off routed database (R31).
 For the chip, the two revisions are alike:
 
 * the same outline, pins and pin order, supply straps, SRAM places, clock
@@ -198,20 +193,20 @@ For the chip, the two revisions are alike:
   and RTL checks prove against revision A's RTL;
 * revision B's constraints add 60 ps of hold uncertainty (40 ps in revision
   A) and a 0.6 ns transition limit on core nets (1.0 ns in revision A);
-* revision B has 213 more cells and 173 resized, 82 of which moved in their
-  legalization (0.72% of 65,204 placed cells in sign-off's count, against
-  the 3% allowed), and
-  the nets of changed cells were routed again, so its netlist, SPEF, timing
-  models and GDS are its own. Sign-off counts 4,001 nets rerouted. That
-  count was not split further, and may include the 2,526 nets whose
-  zero-extension path ends were rewritten with the same metal.
+* revision B has 233 more cells and 158 resized, and 85 cells moved in
+  their legalization (0.91% of 52,137 placed cells in sign-off's count,
+  against the 3% allowed), and the nets of changed cells were routed again,
+  so its netlist, SPEF, timing models and GDS are its own. Sign-off counts
+  3,333 nets rerouted. That count was not split further, and may include
+  the nets whose zero-extension path ends were rewritten with the same
+  metal.
 
 The clock tree's cells and places are revision A's (sign-off's
 ``[frozen]`` check). Clock nets keep their wires, except where one passes
 over a changed cell and is routed again with it, or where the router moved
 it beside a changed net, so the clock arrivals differ by a few ps (mean register
-arrival 2.718, 1.754 and 1.219 ns at the slow, typical and fast corners in
-R26, against 2.724, 1.759 and 1.223 ns in revision A).
+arrival 2.503, 1.616 and 1.123 ns at the slow, typical and fast corners in
+R31, against 2.508, 1.620 and 1.125 ns in revision A).
 
 Timing models
 -------------
@@ -286,7 +281,7 @@ model. A chip derate left on the instance makes the clock-to-output delays
 more pessimistic and changes no check. The late model read alone for both
 still holds every input check, but its output delays are the late ones. Hold
 at the outputs is then optimistic by the gap between the late and the early
-table, up to 0.43 ns at the slow corner and 0.19 ns at the fast corner (R20),
+table, up to 0.52 ns at the slow corner and 0.23 ns at the fast corner (R30),
 so the early model must never be left out.
 
 The clock uncertainty is not part of the models. Revision B's 60 ps of hold
@@ -297,9 +292,9 @@ What the model leaves out
 
 The clock tree arcs assume a sharp edge at ``clk``, and the block's clock tree
 is slower behind a slow edge. With the constraints' driving cell on ``clk``
-(a 0.41 ns transition at the slow corner) the registers see their clock 53 to
-58 ps later than the driving cell's delay to the model's ``clk`` pin accounts
-for at the slow corner, and 15 to 17 ps later at the fast corner (R20). The
+(a 0.41 ns transition at the slow corner) the registers see their clock 52 to
+59 ps later than the driving cell's delay to the model's ``clk`` pin accounts
+for at the slow corner, and 15 to 17 ps later at the fast corner (R30). The
 chip should drive ``clk`` with a sharp edge, or cover this delay with hold
 margin at the block's inputs. No other hold cover is needed at the block's
 inputs.
@@ -341,7 +336,7 @@ pessimistic by what the drive does inside the block and not at the model's
 pin:
 
 * The driving cell's transition at the first cells after an input (at most
-  98 ps slow and 43 ps fast, R20) slows them by the buffers' delay slope
+  97 ps slow and 42 ps fast, R30) slows them by the buffers' delay slope
   against input transition, taken from the first step of the kit's
   ``sg13g2_buf_16`` table: 0.57 ps per ps slow, 0.37 ps per ps fast.
 * The driving cell sees the model's pin capacitance as one lumped load rather
@@ -355,20 +350,21 @@ Term                            Slow    Fast
 ==============================  ======  ======
 Rounding (kind side allowance)  1 ps    1 ps
 Guard of the generator          2 ps    2 ps
-Data input edge                 56 ps   16 ps
+Data input edge                 55 ps   16 ps
 Port driver                     5 ps    5 ps
 Bound at the outputs            3 ps    3 ps
-Bound at the inputs             64 ps   24 ps
+Bound at the inputs             63 ps   24 ps
 ==============================  ======  ======
 
-The figures are R20's. The check computes the data input edge from each run,
-so the bound at the inputs follows the database (64 ps slow and 23.8 ps fast on R26's revision B).
+The figures are R30's. The check computes the data input edge from each run,
+so the bound at the inputs follows the database. R31's revision B has the
+same port edges, 97 ps slow and 42 ps fast, and the same bounds.
 
 Results
 ~~~~~~~
 
-Every port passed the check at both corners on R20's routed block (revision
-A, ``make check-views``) and on R26's routed block (revision B,
+Every port passed the check at both corners on R30's routed block (revision
+A, ``make check-views``) and on R31's routed block (revision B,
 ``make check-views-revb``). The table gives each port group's figures in ps.
 The raw column is the most that ``write_timing_model``'s model overstated a
 slack against the derated block, at any port, edge and drive of the group.
@@ -379,24 +375,24 @@ bound.
 =========  ======  =====  =====  =========  ==========  =====  =========  ==========
 Ports      Corner  Check  A raw  A largest  A smallest  B raw  B largest  B smallest
 =========  ======  =====  =====  =========  ==========  =====  =========  ==========
-west in    slow    setup  +200   -1.9       -51.1       +200   -1.9       -51.1
-west in    slow    hold   +153   -1.9       -46.5       +152   -1.9       -46.5
-south in   slow    setup  +230   -2.0       -51.8       +230   -2.0       -50.6
-south in   slow    hold   +183   -1.9       -47.0       +183   -1.9       -45.9
-north in   slow    setup  +216   -2.0       -47.9       +214   -2.0       -47.9
-north in   slow    hold   +174   -2.0       -43.5       +172   -2.0       -43.6
-east out   slow    setup  +192   -1.9       -2.1        +192   -1.9       -2.1
-east out   slow    hold   +192   -1.9       -2.1        +191   -1.9       -2.1
-north out  slow    setup  +214   -2.0       -2.0        +214   -2.0       -2.1
-north out  slow    hold   +214   -2.0       -2.0        +213   -2.0       -2.0
-west in    fast    setup  +79    -1.9       -14.2       +79    -2.0       -14.3
-west in    fast    hold   +67    -1.9       -13.0       +67    -1.9       -13.0
-south in   fast    setup  +91    -2.0       -15.9       +90    -2.0       -14.0
-south in   fast    hold   +79    -1.9       -14.6       +79    -1.9       -12.9
-north in   fast    setup  +87    -2.0       -14.8       +86    -2.0       -14.8
-north in   fast    hold   +76    -1.9       -13.6       +75    -2.0       -13.7
-east out   fast    setup  +82    -2.0       -2.0        +82    -1.9       -2.1
-east out   fast    hold   +82    -1.9       -2.1        +82    -1.9       -2.1
-north out  fast    setup  +93    -1.9       -2.0        +93    -2.0       -2.0
-north out  fast    hold   +93    -2.0       -2.0        +93    -2.0       -2.0
+west in    slow    setup  +205   -1.9       -50.7       +205   -1.9       -50.7
+west in    slow    hold   +162   -1.9       -46.1       +162   -1.9       -46.1
+south in   slow    setup  +193   -1.9       -49.3       +191   -2.0       -49.8
+south in   slow    hold   +158   -1.9       -44.9       +158   -1.9       -45.5
+north in   slow    setup  +210   -2.0       -47.8       +210   -2.0       -47.8
+north in   slow    hold   +167   -2.0       -43.4       +167   -1.9       -43.5
+east out   slow    setup  +174   -1.9       -2.1        +174   -1.9       -2.1
+east out   slow    hold   +172   -1.9       -2.1        +172   -1.9       -2.1
+north out  slow    setup  +202   -2.0       -2.0        +201   -2.0       -2.0
+north out  slow    hold   +201   -2.0       -2.0        +200   -2.0       -2.1
+west in    fast    setup  +82    -2.0       -14.7       +81    -2.0       -14.8
+west in    fast    hold   +70    -1.9       -13.7       +70    -1.9       -13.7
+south in   fast    setup  +76    -2.0       -15.3       +76    -1.9       -15.4
+south in   fast    hold   +67    -2.0       -14.1       +67    -1.9       -14.1
+north in   fast    setup  +84    -2.0       -15.1       +84    -2.0       -15.1
+north in   fast    hold   +74    -2.0       -13.9       +74    -1.9       -13.9
+east out   fast    setup  +76    -1.9       -2.1        +76    -1.9       -2.1
+east out   fast    hold   +74    -1.9       -2.1        +74    -1.9       -2.1
+north out  fast    setup  +88    -2.0       -2.0        +88    -2.0       -2.0
+north out  fast    hold   +87    -1.9       -2.0        +87    -1.9       -2.0
 =========  ======  =====  =====  =========  ==========  =====  =========  ==========

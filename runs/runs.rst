@@ -319,3 +319,13 @@ not yet meaningful. Areas are standard cells only.
      - 0 markers; DRC and LVS pass (A)
      - 872,637 (A) (sign-off, all standard cells)
      - ``r30_signoff.rst``
+   * - R31
+     - 4c9b042 for the final stage, cb0be9f for sign-off (R30's clone and build, revision A and the first stage kept by their inputs)
+     - revision B: final stage with split far loads converged in three rounds (84, 5, 0 pins over 0.58 ns); whole sign-off, SIGNOFF PASS (record renewed)
+     - +0.743 (B) (sign-off)
+     - 0
+     - +0.020 (B) fast, 60 ps (sign-off)
+     - 0
+     - routing, DRC and LVS pass (B)
+     - 876,542 (B) (sign-off, all standard cells)
+     - ``r31_revb_split.rst``
