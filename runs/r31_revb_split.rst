@@ -56,7 +56,7 @@ Sign-off
 
 ::
 
-   PASS  electrical   38 of 38 items passed, 283 s
+   PASS  electrical   19 of 19 items passed, 283 s
    PASS  frozen       7 of 7 items passed, 581 s
    PASS  drc          3 of 3 items passed, 3891 s
    SIGNOFF PASS ssm_revb: 31 passed; not applicable: levels, faults, record

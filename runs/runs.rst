@@ -329,3 +329,13 @@ not yet meaningful. Areas are standard cells only.
      - routing, DRC and LVS pass (B)
      - 876,542 (B) (sign-off, all standard cells)
      - ``r31_revb_split.rst``
+   * - R32
+     - f752a47 (revision A's stages), cb0be9f (revision B's), 9b062b0 (every sign-off command); clean clone, 8 threads
+     - release 1.2: both revisions built, SIGNOFF PASS for ``ssm`` and ``ssm_revb``, both release runs; every database byte for byte as in R30 and R31
+     - +0.640 (A), +0.743 (B) (sign-off)
+     - 0
+     - +0.036 (A), +0.020 (B, 60 ps) fast (sign-off)
+     - 0
+     - routing, DRC and LVS pass (A and B)
+     - 872,637 (A), 876,542 (B) (sign-off, all standard cells)
+     - ``r32_release.rst``
