@@ -107,6 +107,7 @@ include mk/views.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/revb.mk
+include mk/revc.mk
 include mk/pictures.mk
 include mk/formal.mk
 include mk/area.mk

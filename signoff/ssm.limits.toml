@@ -64,8 +64,9 @@ max = 12
 figure = "bench_frame_clear_cycles"  # FIGURE frame_clear_cycles: first to last result of a 16-track frame, inclusive, worst in the run
 max = 8
 
-# Outline at RTL freeze: 56% utilization at the start, core 1,934.40 x 1,292.76 um,
-# die 1,954.56 x 1,315.44 um (2,571,106 um2), about 1.5:1, long side east-west.
+# Outline after the area recovery: 56% utilization at the start, core 1,856.16 x 1,239.84 um,
+# die 1,876.32 x 1,262.52 um (2,368,892 um2), about 1.5:1, long side east-west.
+# Up to release 1.2 this goal held the outline of the first RTL freeze (2,572,000 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 2572000
+max = 2369000

@@ -40,10 +40,3 @@ built = "$flow/ssm.power.toml"
 what = "unread_input"
 names = ["trk1_data[14]"]
 reason = "bit 14 of a track word is reserved and ignored; lane 0 reads it only in configuration words, which lane 1 never carries"
-
-# Outline of release 1.2 at RTL freeze: 56% utilization at the start, core
-# 1,856.16 x 1,239.84 um, die 1,876.32 x 1,262.52 um (2,368,892 um2). The
-# included goal of 2,572,000 um2 is release 1.1's.
-[[goal]]
-figure = "die_area_um2"
-max = 2369000

@@ -61,10 +61,3 @@ layers = ["TopMetal1"]
 figure = "revb_changed_pct"
 value = "(cells_added + cells_resized + cells_moved) * 100 / placed_cells"
 max = 3
-
-# Outline of release 1.2 at RTL freeze: 56% utilization at the start, core
-# 1,856.16 x 1,239.84 um, die 1,876.32 x 1,262.52 um (2,368,892 um2). The
-# included goal of 2,572,000 um2 is release 1.1's.
-[[goal]]
-figure = "die_area_um2"
-max = 2369000
