@@ -77,7 +77,10 @@ Bits   Field        Meaning
 53     frame_error  the frame check failed, all found flags are 0
 52:49  tag          the track's tag
 48:45  id           the track's ID
-44     reserved     0
+44     corrected    revision C: a single error was corrected in the
+                    curvature word or in a geometry word that was read for
+                    the track (specification, the corrected flag);
+                    revisions A and B: 0
 43     found3       superlayer 3 hit found
 42:33  z3           superlayer 3 z, signed
 32     found2

@@ -108,9 +108,39 @@ Errors in a result
 * A frame error (next section) sets the frame-error flag and clears every found
   flag and z. No geometry bank is read. The curvature table is still read, so
   the table-error flag and its counts can also be set.
-* A single error anywhere is corrected and leaves the result unchanged.
+* A single error is corrected, and the z values and flags are those of the
+  correct word. In revisions A and B bit 44 of the result is 0. In revision C
+  it is the ``corrected`` flag, set by the rules below.
 
 Every error is counted in the status counters (interface notes).
+
+The corrected flag (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag reports that the decoder corrected a single error in a table word that
+the track used. It is 1 when either of these holds:
+
+* the curvature word read for the track has a single error (its decoder's
+  single-error flag is 1), or
+* the geometry word read for a superlayer has a single error. A geometry bank
+  is read for a superlayer only when a hit was selected there, no frame error
+  was found and the curvature word has no double error.
+
+It follows the decode alone, whatever becomes of the write-back: queued,
+ignored as a duplicate, dropped on a full queue or cancelled by a
+configuration write. So:
+
+* A curvature word with a double error reads no geometry bank, and its own
+  single-error flag is 0, so the flag is 0 even where the geometry words hold
+  single errors.
+* A track with the frame error still reads its curvature word, and can carry
+  the flag.
+* A geometry word with a double error adds nothing to the flag, and a
+  superlayer with no hit reads no bank.
+
+Replies are not changed, since bit 44 of a reply is the top bit of its address
+field. The status counts, the latency of 12 clocks, the throughput and every
+other bit are those of revision B.
 
 Frames and hitmaps
 ------------------
