@@ -28,6 +28,10 @@ MUTANTS = {
     "write_mask_off": [
         ("WIDTH'(1) << head_position", "WIDTH'(2) << head_position"),
     ],
+    # decoder parity without c[0], which no flag net may be proved against
+    "parity_short": [
+        ("assign parity = ^codeword;", "assign parity = ^codeword[N-1:1];"),
+    ],
     # one-gate fault of the z unit that the z equivalence run must find
     "z_half_carry": [
         ("= a & b;", "= a | b;"),

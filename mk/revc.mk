@@ -3,7 +3,7 @@
 REVC_SRC := build/revc
 REVC_DESIGN := eco/design_revc.json
 
-.PHONY: revc-sources function-revc revc-work synth-revc
+.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault
 
 # PATCHED SOURCES
 # The released RTL, model and testbench are copied and the patch is applied to
@@ -40,3 +40,43 @@ synth-revc: revc-sources revc-work
 	$(call stage,synth_revc,$(SYNTH_REVC_INPUTS),$(FLOW_REVC)/synth/synth.v,(cd $(REVC_WORK) && SSM_RTL="$(addprefix $(CURDIR)/,$(REVC_RTL))" yosys -c flow/synth.tcl),$(FLOW_REVC))
 	@$(revision_a_synth) | cmp -s - $(FLOW_REVC)/revision_a_before.txt || { echo "synth-revc: $(FLOW)/synth.v or its hash changed"; exit 1; }
 	@cat $(FLOW_REVC)/synth/reports/synth_cells.txt
+
+# SINGLE-ERROR FLAGS
+# Revision B's nets that equal each decoder's single-error flag, found by
+# simulation from the word registers and proved against the decoder RTL.
+FLAG_JOBS ?= 4
+FLAG_TIMEOUT ?= 300
+FLAGS_REVC_INPUTS := flow/flag_nets.py flow/settings.tcl $(FLOW_REVB)/final.v $(REVC_SRC)/rtl/ssm_secded_decode.sv
+
+#   $(call flag_search,NETLIST,DECODER,FOLDER)
+flag_search = python3 flow/flag_nets.py --netlist $(1) --decoder $(2) --settings flow/settings.tcl \
+  --out $(3)/flag_nets.txt --report $(3)/reports/flag_nets.txt --work $(3)/flags \
+  --jobs $(FLAG_JOBS) --timeout $(FLAG_TIMEOUT)
+
+flags-revc: revc-sources
+	$(call stage,flags_revc,$(FLAGS_REVC_INPUTS),$(FLOW_REVC)/flag_nets.txt,$(call flag_search,$(FLOW_REVB)/final.v,$(REVC_SRC)/rtl/ssm_secded_decode.sv,$(FLOW_REVC)),$(FLOW_REVC))
+	@grep -E '^(PASS|FAIL) flags' $(FLOW_REVC)/logs/flags_revc.log
+	@cat $(FLOW_REVC)/reports/flag_nets.txt
+
+# The search must fail lane 1's geo2 decoder, and only it, on a copy of the
+# netlist with the driver of that flag net changed to another function. With a
+# decoder whose parity leaves out c[0], every proof must find a counterexample.
+FLAGS_FAULT := $(FLOW_REVC)/fault
+
+flags-revc-fault: flags-revc
+	@mkdir -p $(FLAGS_FAULT)
+	python3 tests/flags_planted.py $(FLOW_REVB)/final.v $(FLOW_REVC)/flag_nets.txt u_lane1 geo2 $(FLAGS_FAULT)/final.v
+	@if $(call flag_search,$(FLAGS_FAULT)/final.v,$(REVC_SRC)/rtl/ssm_secded_decode.sv,$(FLAGS_FAULT)/netlist) > $(FLAGS_FAULT)/netlist.log 2>&1; then \
+	  cat $(FLAGS_FAULT)/netlist.log; echo "$@: the search passed the changed netlist"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) flags' $(FLAGS_FAULT)/netlist.log
+	@grep -q '^FAIL flags u_lane1 geo2:' $(FLAGS_FAULT)/netlist.log || { echo "$@: lane 1's geo2 decoder not named"; exit 1; }
+	@test "$$(grep -c '^PASS flags' $(FLAGS_FAULT)/netlist.log)" = 9 || { echo "$@: other decoders failed too"; exit 1; }
+	python3 formal/mutate.py parity_short $(REVC_SRC)/rtl/ssm_secded_decode.sv $(FLAGS_FAULT)/ssm_secded_decode.sv
+	@if $(call flag_search,$(FLOW_REVB)/final.v,$(FLAGS_FAULT)/ssm_secded_decode.sv,$(FLAGS_FAULT)/decoder) > $(FLAGS_FAULT)/decoder.log 2>&1; then \
+	  cat $(FLAGS_FAULT)/decoder.log; echo "$@: the search passed a decoder without c[0]"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL) flags' $(FLAGS_FAULT)/decoder.log
+	@test "$$(grep -c '^FAIL flags u_lane[01] [a-z0-9]*: no proved net (.*disproved' $(FLAGS_FAULT)/decoder.log)" = 10 || \
+	  { echo "$@: not every decoder failed on a counterexample"; exit 1; }
+	@echo "$@: the search failed lane 1's geo2 decoder alone on the changed netlist and every decoder on the short parity, as it should"
