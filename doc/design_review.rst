@@ -190,9 +190,11 @@ them built a small miter of the two ports. The budget figures are from run R27.
        edited after the release, while locking it at once would fail release
        1.1's rebuild.
      - moderate
-     - The new outline is a goal in both configurations, and the locked goal
-       of 2,572,000 um2 stays for release 1.1.
-     - ``signoff/ssm.toml``, ``signoff/ssm_revb.toml``
+     - The new outline was a goal in both configurations during the job. The
+       locked limits took it after release 1.2 (die_area_um2 at most
+       2,369,000), and the project's own goal was then dropped. Release 1.1's
+       limits stay in its own commit.
+     - locked limits, ``signoff lock``
    * - AR-5
      - The queue change cuts about 41,000 um2 from the area that sets the
        floorplan, so release 1.1's core would sit at 54.4% and fail the
@@ -228,3 +230,74 @@ them built a small miter of the two ports. The budget figures are from run R27.
        at the macro edge. Hold at the SRAM inputs is repaired to 60 + 30 ps as
        before, at most about 64 buffers.
      - run R29 (hold at the fast corner, revision B count)
+
+Revision C for release 1.3
+--------------------------
+
+The plan for revision C (the corrected flag, made as a functional ECO on
+revision B's signed-off database) was reviewed once, from the requirements,
+the plan and the released project. The readers worked normal tracks on both
+lanes, every gated stage, reset, frames, double errors, every write-back case
+and replies against results, and the flag followed the decoders' flags in all
+of them. They found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RC-1
+     - A lane's geometry banks stand in one row with their decoders up to
+       about 1.5 mm from the P9 registers, so the P9 OR has inputs of at least
+       650 um (about 0.11 pF). ``sg13g2_buf_1`` and a scan flop reach 0.6 ns at
+       about 0.094 pF, so a few gates on kept wires break the 0.6 ns limit.
+     - serious
+     - Each flag is ANDed with its found bit beside its decoder and driven by
+       a buffer sized for its wire. Revision B's final-stage rounds then run on
+       revision C's nets, and their cells count in the 0.5%.
+     - final-stage round log of revision C, sign-off's electrical check
+   * - RC-2
+     - The released synthesis script writes ``build/flow/synth.v``. On the
+       patched copies it would overwrite revision A's netlist, which make then
+       keeps, since its stored input hash is unchanged. Editing the settings
+       or revision B's common script for new paths changes every revision A
+       or B stage's inputs.
+     - serious
+     - Released scripts and folders are untouched. Revision C's sessions run
+       in a work folder in which ``build/flow`` and ``build/flow_revb`` lead
+       into ``build/flow_revc``, so the released scripts, read unchanged,
+       write only there.
+     - md5 comparison at the end of ``make signoff-revc``, the release run
+   * - RC-3
+     - The scan shift simulation compares each chain with revision A's chain
+       report, so a new register at any position fails it. Revision B's
+       frozen check fails on chain order too, and it is the only check of the
+       Metal5 straps and SRAM places.
+     - serious
+     - Revision C writes its own chain report. Its own frozen check holds the
+       straps and SRAM places to revision B's, and every chain to revision B's
+       order with only the new registers inserted. Each has a planted fault.
+     - own checks ``scan-shift`` and ``revc-frozen`` of revision C, with their
+       fault targets
+   * - RC-4
+     - The revision C design file names copies that exist only after make has
+       applied the patch, so ``design`` fails in a clean checkout. Left out of
+       CI, a broken patch would land unseen until the sign-off run.
+     - serious
+     - ``make ci`` applies the patch, then runs lock, design, bench, coverage
+       and mutants of ``ssm_revc``.
+     - CI on every landing
+   * - RC-5
+     - With the interface notes changed only inside the patch, the committed
+       notes would say that bit 44 is a reserved 0 and the specification that
+       a single error leaves the result unchanged, so a bench written from
+       them fails revision C.
+     - serious
+     - The specification and the interface notes describe revision C
+       directly. Only the RTL, the model and the bench are in the patch.
+     - revision C bench runs with single errors in curvature and geometry
+       words (``make function-revc``)

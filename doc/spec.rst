@@ -610,3 +610,72 @@ still met, and its own constraints (``constraints/ssm_revb_func.sdc`` and
 * Sign-off's equivalence and RTL checks compare revision B's netlist with
   revision A's RTL, which proves that the ECO changed no function.
 
+
+Revision C
+----------
+
+Revision C adds the corrected flag (result bit 44, section Errors in a
+result) and changes nothing else that can be seen at the ports. It is a
+functional ECO on revision B's signed-off routed database, because the change
+came after both layouts were closed. Revisions A and B, with their RTL,
+scripts and databases, stay as released and rebuild byte for byte. The RTL,
+model and testbench changes are the patch ``eco/revc.patch``, which
+``make revc-sources`` applies to copies under ``build/revc``. Its design file
+is ``eco/design_revc.json`` and its sign-off configuration
+``signoff/ssm_revc.toml``.
+
+In the RTL the flag follows the track beside the table-error flag. It is set
+at P3 from the curvature decoder's single-error flag, ORed at P9 with the
+single-error flags of the geometry words read for the track (each ANDed with
+its found bit), and loaded into bit 44 of the output register at P12. That is
+nine registers a lane, in the gated groups of the table-error flag's stages.
+
+The ECO runs in four stages, each with its checkpoint under
+``build/flow_revc``:
+
+* ``make synth-revc`` synthesizes the patched copies with the released
+  synthesis script, for the equivalence check and for the new registers'
+  names.
+* ``make flags-revc`` finds, in revision B's netlist, the net equal to each
+  decoder's single-error flag. Candidates from a simulation of the word
+  registers are proved against the decoder RTL by a Yosys SAT proof, with the
+  cells' Liberty functions. All ten nets found carry the flag inverted.
+* ``make eco-revc`` (``flow/eco_revc.tcl``) adds the cells. Each new register
+  is a scan flop beside its table-error namesake, on the same gated clock
+  leaf where the leaf has fewer than 8 loads, else on the nearest leaf of the
+  same gate with room, or behind a new leaf buffer. It follows that namesake
+  in its scan chain, and takes the namesake's scan enable net where it has
+  room. A geometry flag is gated by its found bit beside its decoder and
+  driven to the P9 OR by a buffer sized for its length (``sg13g2_buf_2`` up
+  to 150 um, ``sg13g2_buf_4`` up to 600 um, ``sg13g2_buf_8`` beyond). At P12
+  the flag is ORed into the output register's data when a result is loaded
+  (``p11_valid`` with the registered reset low), since bit 44 of a result is
+  0 in revision B. Every cell of revision B stays locked where it is. The new
+  cells go to the nearest free sites, and only their nets, with the kept
+  nets that pass over them, are routed again. The stage writes revision C's
+  chain report, which is revision A's with each new register after its
+  namesake.
+* ``make eco-revc-final`` runs revision B's final stage
+  (``flow/eco_revb_final.tcl``) unchanged on revision C's database, in rounds
+  of extraction, split of far loads, resizes, hold buffers and the route of
+  what changed, until no pin is over 0.58 ns.
+
+Released scripts and their folders are not touched. Revision C's sessions run
+in ``build/flow_revc/work``, in which ``flow/``, ``constraints/`` and
+``scripts/`` are the project's, ``build/flow`` leads to revision C's
+synthesis folder and ``build/flow_revb`` to ``build/flow_revc``. Revision B's
+scripts, read unchanged, then write their checkpoints and reports into
+revision C's folder, and so do the sessions that they start (extraction, rule
+check and fixes).
+
+Sign-off holds revision C to every target of revision B (60 ps of hold
+uncertainty, 0.6 ns maximum transition) and to its own goals: at most 0.5% of
+the instances added, resized or moved, and no cell of revision B moved or
+removed. Its ``[frozen]`` table holds the ports, pins and pin order, the
+outline, the placement of every cell of revision B and TopMetal1 against
+revision B's final database. The logic and the netlist cannot be held,
+because the change is functional. The own check ``revc-frozen`` holds the
+Metal5 straps and SRAM places to revision B's, and every scan chain to
+revision B's order with only the new registers inserted. Sign-off's
+equivalence check compares revision C's netlist with the patched RTL's
+synthesis, and its RTL check with the patched RTL.

@@ -50,8 +50,9 @@ signoff: gds power-sources picture
 	exit $$status
 
 # CONTINUOUS INTEGRATION
+# Revision C's function checks run on the patched copies, beside revision A's.
 ci:
-	$(MAKE) function
+	$(MAKE) -j 2 function function-revc SIGNOFF_JOBS=7
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) formal formal-fault
 	$(MAKE) z-equiv z-equiv-fault

@@ -3,7 +3,7 @@
 REVC_SRC := build/revc
 REVC_DESIGN := eco/design_revc.json
 
-.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault
+.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault eco-revc eco-revc-final
 
 # PATCHED SOURCES
 # The released RTL, model and testbench are copied and the patch is applied to
@@ -80,3 +80,24 @@ flags-revc-fault: flags-revc
 	@test "$$(grep -c '^FAIL flags u_lane[01] [a-z0-9]*: no proved net (.*disproved' $(FLAGS_FAULT)/decoder.log)" = 10 || \
 	  { echo "$@: not every decoder failed on a counterexample"; exit 1; }
 	@echo "$@: the search failed lane 1's geo2 decoder alone on the changed netlist and every decoder on the short parity, as it should"
+
+# ECO
+# New cells, the clock and scan links of the new registers, placement and the
+# route of what changed, on revision B's final database.
+ECO_REVC_INPUTS := flow/eco_revc.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl flow/eco_revb_check.tcl \
+  flow/eco_revb_fix.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) $(FLOW_REVB)/final.odb \
+  $(FLOW_REVC)/flag_nets.txt $(FLOW)/reports/scan_chains.txt
+ECO_REVC_ENV := REVC_START_DB=$(abspath $(FLOW_REVB)/final.odb) REVC_FLAGS=$(abspath $(FLOW_REVC)/flag_nets.txt) \
+  REVC_CHAINS=$(abspath $(FLOW)/reports/scan_chains.txt)
+
+eco-revc: gds-revb flags-revc revc-work
+	$(call stage,eco_revc,$(ECO_REVC_INPUTS),$(FLOW_REVC)/6_eco_revc.odb,(cd $(REVC_WORK) && env $(ECO_REVC_ENV) $(OPENROAD) flow/eco_revc.tcl),$(FLOW_REVC))
+
+# Revision B's final stage, unchanged, reads its start as 6_eco_revb.odb.
+ECO_REVC_FINAL_INPUTS := flow/eco_revb_final.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl \
+  flow/eco_revb_check.tcl flow/eco_revb_fix.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) \
+  $(FLOW_REVC)/6_eco_revc.odb
+
+eco-revc-final: eco-revc
+	@ln -sfn 6_eco_revc.odb $(FLOW_REVC)/6_eco_revb.odb
+	$(call stage,eco_revc_final,$(ECO_REVC_FINAL_INPUTS),$(FLOW_REVC)/6_eco_revb_final.odb,(cd $(REVC_WORK) && $(OPENROAD) flow/eco_revb_final.tcl),$(FLOW_REVC))

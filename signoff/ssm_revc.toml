@@ -8,7 +8,7 @@ start = "build/flow_revb"          # revision B's signed-off results
 first = "build/flow"               # revision A's results, for the grid's feed points
 
 [files]
-synth = "$flow/synth.v"
+synth = "$flow/synth/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
