@@ -647,10 +647,15 @@ The ECO runs in four stages, each with its checkpoint under
   in its scan chain, and takes the namesake's scan enable net where it has
   room. A geometry flag is gated by its found bit beside its decoder and
   driven to the P9 OR by a buffer sized for its length (``sg13g2_buf_2`` up
-  to 150 um, ``sg13g2_buf_4`` up to 600 um, ``sg13g2_buf_8`` beyond). At P12
-  the flag is ORed into the output register's data when a result is loaded
-  (``p11_valid`` with the registered reset low), since bit 44 of a result is
-  0 in revision B. Every cell of revision B stays locked where it is. The new
+  to 150 um, ``sg13g2_buf_4`` up to 600 um, ``sg13g2_buf_8`` beyond). The
+  found bit reaches the gate through a buffer of its own beside its register,
+  and the curvature flag reaches P3 through an inverter sized the same way,
+  since a first run (R33) left the found registers' outputs at up to 1.5 ns
+  of transition. At P12 the flag is ORed into the output register's data when
+  a result is loaded. That is when ``p11_valid`` is 1 and the next state of
+  ``res_valid`` is 1, which holds the registered reset low without a branch of
+  the reset tree. Bit 44 of a result is 0 in revision B, so nothing else
+  changes there. Every cell of revision B stays locked where it is. The new
   cells go to the nearest free sites, and only their nets, with the kept
   nets that pass over them, are routed again. The stage writes revision C's
   chain report, which is revision A's with each new register after its

@@ -118,6 +118,9 @@ proc nearest_net {nets place} {
 set new_cells {}
 proc new_cell {master name beside} {
   global db block new_cells
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    fail "the name $name is taken"
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   if {$inst eq "NULL"} {
     fail "cell $name ($master) not created"
@@ -131,6 +134,9 @@ proc new_cell {master name beside} {
 
 proc new_net {name} {
   global block
+  if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    fail "the name $name is taken"
+  }
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
     fail "net $name not created"
@@ -310,12 +316,15 @@ global_route -start_incremental
 # p3 to p11 follow the table-error flag's registers, each beside its
 # namesake and on its clock. The geometry flags are gated by their found bits
 # beside their decoders, so that only one wire runs from each bank to the P9
-# OR gate, driven by a buffer sized for its length.
+# OR gate. Each long wire gets a driver sized for its length: the curvature
+# flag's and the gated flags' towards the registers, and the found bits' from
+# their registers to the decoders, where a scan flop alone reached 1.5 ns.
 set stages {p3 p4 p5 p6 p7 p8 p9 p10 p11}
 set wire_buffers {sg13g2_buf_2 150 sg13g2_buf_4 600 sg13g2_buf_8}   ;# cell, up to um, next cell
-proc wire_buffer {length} {
-  set cell [lindex $::wire_buffers 0]
-  foreach {bound larger} [lrange $::wire_buffers 1 end] {
+set wire_inverters {sg13g2_inv_2 150 sg13g2_inv_4 600 sg13g2_inv_8}
+proc wire_driver {sizes length} {
+  set cell [lindex $sizes 0]
+  foreach {bound larger} [lrange $sizes 1 end] {
     if {$length > $bound} {
       set cell $larger
     }
@@ -326,16 +335,17 @@ proc wire_buffer {length} {
 foreach lane {0 1} {
   set prefix u_lane$lane
 
-  # P3 from the curvature decoder
+  # P3 from the curvature decoder, through an inverter or a buffer beside it
   lassign [dict get $flags $lane crv] crv_flag polarity
   set p3_neighbour [instance $prefix.p3_table_error_reg]
-  if {$polarity eq "inverted"} {
-    set inverter [new_cell sg13g2_inv_1 $prefix.corrected_crv_inverter [net_driver $crv_flag]]
-    set data [new_net $prefix.corrected_crv]
-    connect $inverter A $crv_flag
-    connect $inverter Y $data
-    set crv_flag $data
-  }
+  set decoder [net_driver $crv_flag]
+  set length [distance [centre $decoder] [centre $p3_neighbour]]
+  set driver [new_cell [wire_driver [expr {$polarity eq "inverted" ? $wire_inverters : $wire_buffers}] $length] \
+    $prefix.corrected_crv_driver $decoder]
+  set data [new_net $prefix.corrected_crv]
+  connect $driver A $crv_flag
+  connect $driver [expr {$polarity eq "inverted" ? "Y" : "X"}] $data
+  set crv_flag $data
   set previous [new_register $prefix.p3_corrected_reg $p3_neighbour $crv_flag]
 
   # P4 to P8
@@ -352,7 +362,12 @@ foreach lane {0 1} {
   foreach superlayer {0 1 2 3} {
     lassign [dict get $flags $lane geo$superlayer] flag polarity
     set decoder [net_driver $flag]
-    set found [pin_net [instance $prefix.p8_found\[$superlayer\]_reg] Q]
+    set found_register [instance $prefix.p8_found\[$superlayer\]_reg]
+    set length [distance [centre $found_register] [centre $decoder]]
+    set found_buffer [new_cell [wire_driver $wire_buffers $length] $prefix.corrected_geo${superlayer}_found_buffer $found_register]
+    set found [new_net $prefix.corrected_geo${superlayer}_found]
+    connect $found_buffer A [pin_net $found_register Q]
+    connect $found_buffer X $found
     if {$polarity eq "true"} {
       set gate [new_cell sg13g2_and2_1 $prefix.corrected_geo${superlayer}_and $decoder]
       connect $gate A $flag
@@ -366,7 +381,7 @@ foreach lane {0 1} {
     set output [lindex [lmap term [$gate getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
     $output connect $local
     set length [distance [centre $decoder] $or_place]
-    set cell [wire_buffer $length]
+    set cell [wire_driver $wire_buffers $length]
     set buffer [new_cell $cell $prefix.corrected_geo${superlayer}_buffer $decoder]
     set wire [new_net $prefix.corrected_geo$superlayer]
     connect $buffer A $local
@@ -397,27 +412,23 @@ foreach lane {0 1} {
 
   # P12 result bit 44
   # The bit is 0 for a result in revision B, so the flag is ORed into its
-  # data when a result is loaded: p11_valid with the registered reset low.
+  # data when a result is loaded. res_valid's next state is p11_valid or a
+  # reply with the registered reset low, so with p11_valid it selects a
+  # result, without a branch of the reset tree.
   set output_register [instance res${lane}_data\[44\]_reg]
-  set place [centre $output_register]
   set old_data [pin_net $output_register D]
-  lassign [nearest_net [buffered_nets [pin_net [instance rst_reg] Q]] $place] reset gap
-  if {$reset eq "NULL"} {
-    fail "no net of the reset tree has room for lane $lane's result select"
-  }
-  set select [new_cell sg13g2_nor2b_1 $prefix.corrected_select $output_register]
+  set select [new_cell sg13g2_and2_1 $prefix.corrected_select_and $output_register]
   set select_net [new_net $prefix.corrected_select]
-  connect $select A $reset
-  connect $select B_N [pin_net [instance $prefix.p11_valid_reg] Q]
-  connect $select Y $select_net
-  set merge [new_cell sg13g2_a21o_1 $prefix.corrected_result $output_register]
+  connect $select A [pin_net [instance res${lane}_valid_reg] D]
+  connect $select B [pin_net [instance $prefix.p11_valid_reg] Q]
+  connect $select X $select_net
+  set merge [new_cell sg13g2_a21o_1 $prefix.corrected_result_or $output_register]
   set merged [new_net $prefix.corrected_result]
   connect $merge A1 $select_net
   connect $merge A2 $p11_corrected
   connect $merge B1 $old_data
   connect $merge X $merged
   connect $output_register D $merged
-  puts "lane $lane result bit 44: reset branch [$reset getName] $gap um away"
 }
 puts "[llength $new_cells] cells added, $tree_buffers clock leaf buffers"
 step netlist
