@@ -18,7 +18,7 @@ REVC_OWN_VARS := OWN=$(OWN_REVC) OWN_DB=$(FLOW_REVC)/final.odb OWN_SPEF=$(FLOW_R
 .PHONY: gds-revc revc-frozen revc-frozen-fault views-revc check-views-revc check-views-revc-fault \
   release-sums release-sums-fault own-checks-revc signoff-revc
 
-gds-revc:
+gds-revc: eco-revc-final
 	$(call stage,gds_revc,flow/gds.py $(FLOW_REVC)/final.def,$(FLOW_REVC)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW_REVC)/final.def -rd gds_file=$(FLOW_REVC)/final.gds,$(FLOW_REVC))
 
 # HOLD BUFFER REPORTS
@@ -132,7 +132,7 @@ own-checks-revc:
 	exit $$failed
 
 # The sums are compared last, after the sign-off run and the own checks.
-signoff-revc: gds-revc power-sources
+signoff-revc: gds-revc synth-revc power-sources
 	@mkdir -p $(OWN_REVC)
 	@status=0; \
 	$(MAKE) own-checks-revc > $(OWN_REVC)/make_own_checks.log 2>&1 & own=$$!; \

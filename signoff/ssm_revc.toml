@@ -50,13 +50,15 @@ names = ["trk1_data[14]"]
 reason = "bit 14 of a track word is reserved and ignored; lane 0 reads it only in configuration words, which lane 1 never carries"
 
 # Revision C is a functional change, so the netlist and its logic differ from
-# revision B's. Ports, pins, outline, the supply layer and every placed cell of
-# revision B are held. The grid's Metal5 straps, the SRAM places and the scan
-# chain order are held by the project's own revision C checks.
+# revision B's. Ports, pins, outline, the clock tree, the supply layer and every
+# placed cell of revision B are held. The grid's Metal5 straps, the SRAM places
+# and the scan chain order are held by the project's own revision C checks.
 [frozen]
 start = "$start/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1"]
+except = ["u_lane*.p*_corrected_reg"]
+reason = "the corrected flag's new registers are new sinks of their stages' gated clock leaves"
 
 # At most 0.5% of instances added, resized or moved
 [[goal]]
