@@ -31,6 +31,9 @@ revc-work:
 	@for folder in flow constraints scripts; do ln -sfn $(CURDIR)/$$folder $(REVC_WORK)/$$folder; done
 	@ln -sfn $(CURDIR)/$(FLOW_REVC)/synth $(REVC_WORK)/build/flow
 	@ln -sfn $(CURDIR)/$(FLOW_REVC) $(REVC_WORK)/build/flow_revb
+	@ln -sfn $(CURDIR)/$(FLOW_REVC) $(REVC_WORK)/build/flow_revc
+	@mkdir -p build/views
+	@ln -sfn $(CURDIR)/build/views $(REVC_WORK)/build/views
 
 # Revision A's netlist and its hash must come through untouched.
 revision_a_synth = { sha256sum $(FLOW)/synth.v $(FLOW)/synth.sha256 2>/dev/null || true; }

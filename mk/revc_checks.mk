@@ -15,7 +15,7 @@ REVC_OWN_VARS := OWN=$(OWN_REVC) OWN_DB=$(FLOW_REVC)/final.odb OWN_SPEF=$(FLOW_R
   SCAN_CHAIN_REPORT=$(FLOW_REVC)/reports/scan_chains.txt TREE_REPORT=$(FLOW)/reports/cts.txt \
   LATER_REPAIR_REPORTS="$(REVC_REPAIR_REPORTS)"
 
-.PHONY: gds-revc revc-frozen revc-frozen-fault views-revc check-views-revc check-views-revc-fault \
+.PHONY: gds-revc revc-frozen revc-frozen-fault views-revc revc-view-files check-views-revc check-views-revc-fault \
   release-sums release-sums-fault own-checks-revc signoff-revc
 
 gds-revc: eco-revc-final
@@ -69,12 +69,19 @@ revc-frozen-fault:
 	@echo "$@: the check failed on each planted database, as it should"
 
 # HAND-OFF VIEWS
-# Revision C keeps revision B's constraints.
+# Revision C keeps revision B's constraints. Its OpenROAD sessions run in the
+# work folder, so that the step reports of flow/common.tcl stay in revision C's
+# own folder.
 $(eval $(call view_rules,revc,$(FLOW_REVC),$(REVB_FUNC_SDC),$(REVB_SHIFT_SDC)))
 $(foreach corner,slow fast,$(eval $(call model_rules,revc,$(FLOW_REVC),$(REVB_FUNC_SDC),$(corner))))
+$(VIEWS)/revc/%: OPENROAD = env -C $(REVC_WORK) openroad -no_init -exit
 
-views-revc: $(revc_VIEWS)
+# The work folder comes first, then the views in a make of their own.
+views-revc: revc-work
+	$(MAKE) --no-print-directory revc-view-files
 	ls -l $(VIEWS)/revc
+
+revc-view-files: $(revc_VIEWS)
 
 check-views-revc: views-revc
 	$(call check_views,$(VIEWS)/revc,$(FLOW_REVC),$(REVB_FUNC_SDC),$(OWN_REVC)/views)
