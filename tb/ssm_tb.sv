@@ -420,6 +420,11 @@ module ssm_tb;
     return word;
   endfunction
 
+  function automatic bit [63:0] flipped_at(bit [63:0] word, int position);
+    word[position] = !word[position];
+    return word;
+  endfunction
+
   task automatic restore_tables();
     for (int m = 0; m < MACROS; m++)
       for (int a = 0; a < ssm_model::scrubbed_words(m); a++)
@@ -919,6 +924,33 @@ module ssm_tb;
     require(model.clean(0, 232), "scrubber cleans the dropped upset");
     expect_counter(CORRECTED, 4, 4, "scrubber counts the dropped upset");
     expect_counter(DROPPED_WRITES, 1, 1, "scrubber drops nothing");
+    idle(LATENCY + 2);
+
+    // two queued write-backs, lane 1
+    // Tracks keep the port busy until both requests are queued, so the second
+    // entry is written back from the other slot. Both upsets sit at a bit
+    // position with bit 3 set, which the random upsets rarely put there.
+    pulse_reset(1);
+    idle(1);
+    for (int a = 234; a < 236; a++) begin
+      require(model.may_plant_single(5, a), "curvature words 234 and 235 free");
+      raw_curvature(1, a, flipped_at(model.stored(5, a), 8 + 16 * below(4) + below(8)));
+    end
+    for (int i = 0; i < 12; i++) begin
+      int address = i < 2 ? 234 + i : 170 + i;
+      require(i < 2 || model.clean(5, address), "filler words clean");
+      shoot(1, 8'(address), 14'(random32()));
+      step();
+    end
+    idle(STATUS_DELAY);
+    expect_counter(CORRECTED, 2, 2, "both upsets queued and counted");
+    expect_counter(DROPPED_WRITES, 0, 0, "a queue of two takes both");
+    idle(WRITEBACK_IDLE);
+    for (int a = 234; a < 236; a++) begin
+      read_word(1, 0, a, 0);
+      read_word(1, 0, a, 1);
+      require(model.clean(5, a), "queued write-back credited");
+    end
     idle(LATENCY + 2);
 
     // four-clock duplicate window
