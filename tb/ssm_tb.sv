@@ -928,8 +928,8 @@ module ssm_tb;
 
     // two queued write-backs, lane 1
     // Tracks keep the port busy until both requests are queued, so the second
-    // entry is written back from the other slot. Both upsets sit at a bit
-    // position with bit 3 set, which the random upsets rarely put there.
+    // entry is written back from the other slot. Both upsets lie at bit
+    // positions with bit 3 set, so that bit of the entry's position is used.
     pulse_reset(1);
     idle(1);
     for (int a = 234; a < 236; a++) begin
