@@ -322,6 +322,7 @@ global_route -start_incremental
 set stages {p3 p4 p5 p6 p7 p8 p9 p10 p11}
 set wire_buffers {sg13g2_buf_2 150 sg13g2_buf_4 600 sg13g2_buf_8}   ;# cell, up to um, next cell
 set wire_inverters {sg13g2_inv_2 150 sg13g2_inv_4 600 sg13g2_inv_8}
+set wire_ands {sg13g2_and2_1 150 sg13g2_and2_2}
 proc wire_driver {sizes length} {
   set cell [lindex $sizes 0]
   foreach {bound larger} [lrange $sizes 1 end] {
@@ -414,12 +415,16 @@ foreach lane {0 1} {
   # The bit is 0 for a result in revision B, so the flag is ORed into its
   # data when a result is loaded. res_valid's next state is p11_valid or a
   # reply with the registered reset low, so with p11_valid it selects a
-  # result, without a branch of the reset tree.
+  # result, without a branch of the reset tree. The select is formed beside
+  # res_valid and sized for its wire to the output register, because a far
+  # load on res_valid's data net made the final stage resize its driver (R34).
   set output_register [instance res${lane}_data\[44\]_reg]
+  set valid_register [instance res${lane}_valid_reg]
   set old_data [pin_net $output_register D]
-  set select [new_cell sg13g2_and2_1 $prefix.corrected_select_and $output_register]
+  set length [distance [centre $valid_register] [centre $output_register]]
+  set select [new_cell [wire_driver $wire_ands $length] $prefix.corrected_select_and $valid_register]
   set select_net [new_net $prefix.corrected_select]
-  connect $select A [pin_net [instance res${lane}_valid_reg] D]
+  connect $select A [pin_net $valid_register D]
   connect $select B [pin_net [instance $prefix.p11_valid_reg] Q]
   connect $select X $select_net
   set merge [new_cell sg13g2_a21o_1 $prefix.corrected_result_or $output_register]
@@ -506,3 +511,20 @@ revb_summary eco_revc $start_cells [list \
   [format "router_markers      %d (the router's own report)" $markers] \
   [format "rule_violations     %d" $violations] \
   [format "antenna_nets        %d" $antenna_nets]]
+
+# The final stage resizes the driver of a net over its target, and a resized
+# cell may move. No cell of revision B may move, so no net over the target may
+# have one as its driver when this stage ends.
+set kept_drivers {}
+dict for {pin slew} [pins_over $revb_slew_target $revb_reports/eco_revc_slew.txt] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[dict exists $start_cells [escaped $name]]} {
+      lappend kept_drivers "$name ($pin at $slew ns)"
+    }
+  }
+}
+set kept_drivers [lsort -unique $kept_drivers]
+if {[llength $kept_drivers]} {
+  fail "[llength $kept_drivers] cells of revision B drive nets over $revb_slew_target ns: [join [lrange $kept_drivers 0 9] {, }]"
+}
