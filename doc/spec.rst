@@ -630,7 +630,7 @@ single-error flags of the geometry words read for the track (each ANDed with
 its found bit), and loaded into bit 44 of the output register at P12. That is
 nine registers a lane, in the gated groups of the table-error flag's stages.
 
-The ECO runs in four stages, each with its checkpoint under
+The ECO runs in five stages, each with its checkpoint under
 ``build/flow_revc``:
 
 * ``make synth-revc`` synthesizes the patched copies with the released
@@ -660,6 +660,13 @@ The ECO runs in four stages, each with its checkpoint under
   nets that pass over them, are routed again. The stage writes revision C's
   chain report, which is revision A's with each new register after its
   namesake.
+* ``make eco-revc-hold`` (``flow/eco_revc_hold.tcl``) reads the ECO
+  stage's extraction and gives every hold endpoint under 20 ps at either
+  corner its whole chain of ``sg13g2_buf_1``, one for each 25 ps that it
+  lacks, then routes what changed. Revision B's final stage adds one buffer
+  a round and stops when a round leaves as many misses as the one before,
+  and the new registers of neighbouring stages can sit on leaves up to
+  250 ps apart (R35: lane 1's p4 to p5 link at -41 ps, three buffers).
 * ``make eco-revc-final`` runs revision B's final stage
   (``flow/eco_revb_final.tcl``) unchanged on revision C's database, in rounds
   of extraction, split of far loads, resizes, hold buffers and the route of

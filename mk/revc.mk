@@ -3,7 +3,7 @@
 REVC_SRC := build/revc
 REVC_DESIGN := eco/design_revc.json
 
-.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault eco-revc eco-revc-final bench-revc-fault
+.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault eco-revc eco-revc-hold eco-revc-final bench-revc-fault
 
 # PATCHED SOURCES
 # The released RTL, model and testbench are copied and the patch is applied to
@@ -114,11 +114,19 @@ ECO_REVC_ENV := REVC_START_DB=$(abspath $(FLOW_REVB)/final.odb) REVC_FLAGS=$(abs
 eco-revc: gds-revb flags-revc revc-work
 	$(call stage,eco_revc,$(ECO_REVC_INPUTS),$(FLOW_REVC)/6_eco_revc.odb,(cd $(REVC_WORK) && env $(ECO_REVC_ENV) $(OPENROAD) flow/eco_revc.tcl),$(FLOW_REVC))
 
-# Revision B's final stage, unchanged, reads its start as 6_eco_revb.odb.
-ECO_REVC_FINAL_INPUTS := flow/eco_revb_final.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl \
+# Hold chains on the new links, which the final stage mends one buffer a round.
+ECO_REVC_HOLD_INPUTS := flow/eco_revc_hold.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl \
   flow/eco_revb_check.tcl flow/eco_revb_fix.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) \
   $(FLOW_REVC)/6_eco_revc.odb
 
-eco-revc-final: eco-revc
-	@ln -sfn 6_eco_revc.odb $(FLOW_REVC)/6_eco_revb.odb
+eco-revc-hold: eco-revc
+	$(call stage,eco_revc_hold,$(ECO_REVC_HOLD_INPUTS),$(FLOW_REVC)/6_eco_revc_hold.odb,(cd $(REVC_WORK) && $(OPENROAD) flow/eco_revc_hold.tcl),$(FLOW_REVC))
+
+# Revision B's final stage, unchanged, reads its start as 6_eco_revb.odb.
+ECO_REVC_FINAL_INPUTS := flow/eco_revb_final.tcl flow/eco_revb_common.tcl flow/eco_revb_extract.tcl \
+  flow/eco_revb_check.tcl flow/eco_revb_fix.tcl flow/routing.tcl flow/eco_common.tcl $(COMMON) $(REVB_SDC) \
+  $(FLOW_REVC)/6_eco_revc_hold.odb
+
+eco-revc-final: eco-revc-hold
+	@ln -sfn 6_eco_revc_hold.odb $(FLOW_REVC)/6_eco_revb.odb
 	$(call stage,eco_revc_final,$(ECO_REVC_FINAL_INPUTS),$(FLOW_REVC)/6_eco_revb_final.odb,(cd $(REVC_WORK) && $(OPENROAD) flow/eco_revb_final.tcl),$(FLOW_REVC))
