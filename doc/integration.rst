@@ -208,6 +208,24 @@ it beside a changed net, so the clock arrivals differ by a few ps (mean register
 arrival 2.503, 1.616 and 1.123 ns at the slow, typical and fast corners in
 R31, against 2.508, 1.620 and 1.125 ns in revision A).
 
+Revision C
+----------
+
+Revision C adds the corrected flag at bit 44 of a result word (interface
+notes, Result word) as a functional ECO on revision B's routed database
+(R35). The chip reads revision C as revision B, apart from that bit:
+
+* the same outline, pins and pin order, supply straps, SRAM places and
+  clock tree cells, with revision B's constraints (60 ps of hold
+  uncertainty, 0.6 ns transition);
+* 18 new scan registers, each in the chain of its table-error namesake, so
+  the chains hold 801 to 806 flops (chain report
+  ``build/flow_revc/reports/scan_chains.txt``);
+* 77 new cells and no cell of revision B moved, resized or removed (0.16% of
+  revision B's 49,653 cells, in the ECO's own count);
+* its own netlist, SPEF, timing models and GDS, from ``make views-revc`` in
+  ``build/views/revc``.
+
 Timing models
 -------------
 
