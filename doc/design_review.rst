@@ -259,7 +259,8 @@ of them. They found the cases below.
      - Each flag is ANDed with its found bit beside its decoder and driven by
        a buffer sized for its wire. Revision B's final-stage rounds then run on
        revision C's nets, and their cells count in the 0.5%.
-     - final-stage round log of revision C, sign-off's electrical check
+     - run R35 (final stage's first round with no pin over 0.58 ns), sign-off's
+       electrical check of ``ssm_revc``
    * - RC-2
      - The released synthesis script writes ``build/flow/synth.v``. On the
        patched copies it would overwrite revision A's netlist, which make then
@@ -271,7 +272,8 @@ of them. They found the cases below.
        in a work folder in which ``build/flow`` and ``build/flow_revb`` lead
        into ``build/flow_revc``, so the released scripts, read unchanged,
        write only there.
-     - md5 comparison at the end of ``make signoff-revc``, the release run
+     - md5 comparison at the end of ``make signoff-revc`` (``make
+       release-sums``, run R35), the release run
    * - RC-3
      - The scan shift simulation compares each chain with revision A's chain
        report, so a new register at any position fails it. Revision B's
@@ -282,7 +284,7 @@ of them. They found the cases below.
        straps and SRAM places to revision B's, and every chain to revision B's
        order with only the new registers inserted. Each has a planted fault.
      - own checks ``scan-shift`` and ``revc-frozen`` of revision C, with their
-       fault targets
+       fault targets (``make own-checks-revc``, run R35)
    * - RC-4
      - The revision C design file names copies that exist only after make has
        applied the patch, so ``design`` fails in a clean checkout. Left out of

@@ -6,9 +6,10 @@ RELEASE_SUMS := runs/release_1.2.md5
 
 # Revision C is timed with revision B's constraints (CHECK_REVISION=b). The tree
 # is still revision A's. Revision B's final report counts every cell added since
-# revision A, and revision C's two stages report their own.
+# revision A, and revision C's three stages report their own.
 REVC_REPAIR_REPORTS := $(FLOW)/reports/route.txt repair_cells_global $(FLOW)/reports/eco.txt changed_cells \
   $(FLOW_REVB)/reports/eco_revb_final.txt cells_added $(FLOW_REVC)/reports/eco_revc.txt cells_added \
+  $(FLOW_REVC)/reports/eco_revc_hold.txt cells_added \
   $(FLOW_REVC)/reports/eco_revb_final.txt cells_added
 REVC_OWN_VARS := OWN=$(OWN_REVC) OWN_DB=$(FLOW_REVC)/final.odb OWN_SPEF=$(FLOW_REVC)/final.spef \
   OWN_NETLIST=$(FLOW_REVC)/final.v OWN_GDS=$(FLOW_REVC)/final.gds CHECK_REVISION=b \

@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 
 # AREAS
 # Hold repair runs in the tree stage and may run again after it. The resizer
-# names every buffer it adds holdN, and revision B's final stage hold_buffer_R_N.
+# names every buffer it adds holdN, revision B's final stage hold_buffer_R_N and
+# revision C's hold stage hold_buffer_revc_N.
 # Fill, decap and diodes are not cell area.
 set cell_area 0.0
 set hold_area 0.0
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [physical_only $master]} continue
   set area [master_area $master]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold(\d+|_buffer_\d+_\d+)$} [$inst getName]]} {
+  if {[regexp {^hold(\d+|_buffer_\d+_\d+|_buffer_revc_\d+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]
