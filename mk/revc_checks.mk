@@ -17,7 +17,7 @@ REVC_OWN_VARS := OWN=$(OWN_REVC) OWN_DB=$(FLOW_REVC)/final.odb OWN_SPEF=$(FLOW_R
   LATER_REPAIR_REPORTS="$(REVC_REPAIR_REPORTS)"
 
 .PHONY: gds-revc revc-frozen revc-frozen-fault views-revc revc-view-files check-views-revc check-views-revc-fault \
-  release-sums release-sums-fault own-checks-revc signoff-revc
+  release-sums release-sums-fault own-checks-revc power-sources-revc signoff-revc
 
 gds-revc: eco-revc-final
 	$(call stage,gds_revc,flow/gds.py $(FLOW_REVC)/final.def,$(FLOW_REVC)/final.gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW_REVC)/final.def -rd gds_file=$(FLOW_REVC)/final.gds,$(FLOW_REVC))
@@ -139,8 +139,15 @@ own-checks-revc:
 	printf "$$summary" > $(OWN_REVC)/own_checks.txt; \
 	exit $$failed
 
+# IR-DROP FEED POINTS
+# Revision C keeps revision A's grid. Its copy of the feed points is written
+# into its own folder, so that revision A's is left as built.
+power-sources-revc: pdn
+	@mkdir -p $(FLOW_REVC)
+	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW_REVC)/ssm.power.toml $(OPENROAD) scripts/feed_points.tcl
+
 # The sums are compared last, after the sign-off run and the own checks.
-signoff-revc: gds-revc synth-revc power-sources
+signoff-revc: gds-revc synth-revc power-sources-revc
 	@mkdir -p $(OWN_REVC)
 	@status=0; \
 	$(MAKE) own-checks-revc > $(OWN_REVC)/make_own_checks.log 2>&1 & own=$$!; \

@@ -5,7 +5,6 @@ design = "eco/design_revc.json"
 [vars]
 flow = "build/flow_revc"           # revision C's ECO results; another run's copy by -D flow=DIR
 start = "build/flow_revb"          # revision B's signed-off results
-first = "build/flow"               # revision A's results, for the grid's feed points
 
 [files]
 synth = "$flow/synth/synth.v"
@@ -42,7 +41,7 @@ reason = "scan chains are stitched by location after placement, and the ECO inse
 
 [[rebuilt]]
 committed = "signoff/ssm.power.toml"
-built = "$first/ssm.power.toml"
+built = "$flow/ssm.power.toml"
 
 [[allow]]
 what = "unread_input"

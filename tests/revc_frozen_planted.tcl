@@ -1,27 +1,29 @@
 # Writes a copy of revision C's database in which a register of revision B
-# leaves its place in chain 1 and is put into chain 2 behind its 50th flop,
-# for make revc-frozen-fault.
+# leaves its place in chain 1 (from the 30th flop on) and is put into chain 2
+# (behind a flop from the 50th on), for make revc-frozen-fault.
 set check revc-frozen-plant
 source scripts/check_common.tcl
 read_db [input CHECK_DB]
 set block [ord::get_db_block]
 
-# The flop at a position of a chain, and the scan data pin that its output drives.
+# The first flop at or after a position of a chain whose output drives the
+# next scan data pin directly, with no hold buffer in the link, and that pin.
 proc chain_flop {chain position} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
-  for {set index 0} {$index < $position} {incr index} {
+  for {set index 0} {$index < $position + 100} {incr index} {
     lassign [lindex [next_links $net] 0] kind flop
     if {$kind ne "flop"} {
       fail "chain $chain ends before position $position"
     }
     set net [[$flop findITerm Q] getNet]
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return [list $flop $iterm]
+    if {$index + 1 < $position} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list $flop $iterm]
+      }
     }
   }
-  fail "[$flop getName] does not drive a scan input directly"
+  fail "no flop of chain $chain from position $position on drives a scan input directly"
 }
 
 # TAKEN OUT OF CHAIN 1
