@@ -34,3 +34,22 @@ ssm_revb,setup_slack_ns,0.743118
 ssm_revb,synth_cells,38500
 ssm_revb,timed_endpoints,26918
 ssm_revb,wire_length_um,2.9656e+06
+ssm_revc,bench_cycles,7111
+ssm_revc,bench_frame_clear_cycles,8
+ssm_revc,bench_latency_cycles,12
+ssm_revc,bench_workload_end_ns,53078
+ssm_revc,bench_workload_start_ns,29078
+ssm_revc,cell_area_um2,878393
+ssm_revc,core_area_um2,2.30134e+06
+ssm_revc,die_area_um2,2.36889e+06
+ssm_revc,excepted_endpoints,0
+ssm_revc,exceptions,1
+ssm_revc,hold_slack_ns,0.020382
+ssm_revc,period_ns,7.5
+ssm_revc,power_mw,113.014
+ssm_revc,revb_cells_moved_or_removed,0
+ssm_revc,revc_changed_pct,0.147453
+ssm_revc,setup_slack_ns,0.742991
+ssm_revc,synth_cells,38583
+ssm_revc,timed_endpoints,26990
+ssm_revc,wire_length_um,2.98171e+06
