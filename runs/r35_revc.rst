@@ -90,3 +90,36 @@ then ended in its first round with nothing left:
 ::
 
    round_1             0 pins over 0.58 ns (worst 0.000 ns), 0 hold endpoints under 0
+
+Sign-off
+--------
+
+``make signoff-revc SIGNOFF_FLAGS=--record`` ran on R35's databases and
+renewed revision C's rows of ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS ssm_revc: 31 passed; not applicable: levels, faults, record
+
+============================  ==============  ==============
+Figure (sign-off)             Revision B      Revision C
+============================  ==============  ==============
+Setup slack, slow (ns)        +0.743          +0.743
+Hold slack, fast (ns)         +0.020          +0.020
+Logic cells (synthesis)       38,490          38,573
+Cell area (um2)               876,542         878,393
+Power (mW)                    112.9           113.0
+IR drop                       0.190%          0.193%
+Cells added since B           n/a             77 (0.15%)
+Nets rerouted since B         n/a             284
+============================  ==============  ==============
+
+Its own checks passed but one: ``revc-frozen-fault`` could not plant its
+fourth fault, because the 30th flop of chain 1 drives its successor through
+a hold buffer in R35. The plant now takes the first flop from the 30th on
+with a plain link (``c019b9e``), and the target then failed the check on all
+four planted databases, as it should. The hold-buffer area counted
+1,108 buffers, revision B's, because it did not know the hold stage's names
+(``hold_buffer_revc_N``). With the names added it counts 1,115 buffers,
+8,092 um2, 0.94% of the cell area. At the end ``make release-sums`` found
+revision A's and B's databases as release 1.2 built them.

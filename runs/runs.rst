@@ -339,3 +339,33 @@ not yet meaningful. Areas are standard cells only.
      - routing, DRC and LVS pass (A and B)
      - 872,637 (A), 876,542 (B) (sign-off, all standard cells)
      - ``r32_release.rst``
+   * - R33
+     - c344b13 (revision C's ECO stage, first form)
+     - revision C ECO stage; stopped in the final stage's first round (33 pins over 0.58 ns, found registers' outputs at 1.5 ns, two gates named like their nets)
+     - +0.666 (C, ECO stage)
+     - 0
+     - -0.041 fast
+     - 0
+     - 0 rule violations
+     - n/a
+     - ``r35_revc.rst``
+   * - R34
+     - 69b3fc0's ECO stage without the select move
+     - revision C ECO stage; sign-off's equiv, frozen and structure passed on it; stopped in the final stage's first round (a cell of revision B resized and moved)
+     - +0.743 (C, ECO stage)
+     - 0
+     - -0.041 fast
+     - 0
+     - 0 rule violations
+     - n/a
+     - ``r35_revc.rst``
+   * - R35
+     - 69b3fc0 (ECO stage), f5bff92 (hold and final stages, sign-off)
+     - revision C: SIGNOFF PASS ``ssm_revc`` (31 checks), 77 cells added (0.15%), release 1.2's databases unchanged
+     - +0.743 (sign-off)
+     - 0
+     - +0.020 fast, 60 ps (sign-off)
+     - 0
+     - routing, DRC and LVS pass
+     - 878,393 (C) (sign-off, all standard cells)
+     - ``r35_revc.rst``
