@@ -123,3 +123,25 @@ four planted databases, as it should. The hold-buffer area counted
 (``hold_buffer_revc_N``). With the names added it counts 1,115 buffers,
 8,092 um2, 0.94% of the cell area. At the end ``make release-sums`` found
 revision A's and B's databases as release 1.2 built them.
+
+R36: release runs
+-----------------
+
+At ``c019b9e``, with the databases of R32 (revisions A and B) and R35
+(revision C) in the development build folder, each run at 4 threads beside
+the others:
+
+=================================================  ============================================
+Command                                            Result
+=================================================  ============================================
+``signoff run signoff/ssm.toml --release``         SIGNOFF PASS ``ssm``, 31 checks
+``signoff run signoff/ssm_revb.toml --release``    SIGNOFF PASS ``ssm_revb``, 32 checks
+``signoff run signoff/ssm_revc.toml --release``    SIGNOFF PASS ``ssm_revc``, 32 checks
+``make own-checks-revc``                           14 of 14 pass
+=================================================  ============================================
+
+The bench of revisions A and B now holds the queued write-back test, and
+their release runs passed with it (setup +0.640 and +0.743 ns, hold +0.036
+and +0.020 ns, as in R32). Revision C's release run read its feed points
+from its own folder (``make power-sources-revc``), whose file equals the
+committed one. The own checks counted 1,115 hold buffers (8,092 um2, 0.94%).

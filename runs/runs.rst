@@ -369,3 +369,13 @@ not yet meaningful. Areas are standard cells only.
      - routing, DRC and LVS pass
      - 878,393 (C) (sign-off, all standard cells)
      - ``r35_revc.rst``
+   * - R36
+     - c019b9e; R32's and R35's databases, 4 threads a run
+     - release 1.3: SIGNOFF PASS for ``ssm`` (31 checks), ``ssm_revb`` (32) and ``ssm_revc`` (32) in release runs; revision C's own checks 14 of 14
+     - +0.640 (A), +0.743 (B), +0.743 (C) (sign-off)
+     - 0
+     - +0.036 (A), +0.020 (B, C) fast (sign-off)
+     - 0
+     - routing, DRC and LVS pass (A, B and C)
+     - 872,637 (A), 876,542 (B), 878,393 (C)
+     - ``r35_revc.rst``
