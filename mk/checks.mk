@@ -4,7 +4,8 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: bench function early xcheck xcheck-fault revb-probe power-sources signoff ci
+.PHONY: bench function early xcheck xcheck-fault revb-probe power-sources signoff ci ci-function ci-function-revc \
+  ci-proofs ci-place
 
 # FUNCTION
 bench:
@@ -50,11 +51,27 @@ signoff: gds power-sources picture
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Revision C's function checks run on the patched copies, beside revision A's.
+# Four groups run side by side within 15 cores: revision A's and revision C's
+# function checks, the proofs one after another, and the flow through
+# placement with its floorplan check and early sign-off. Their outputs are
+# printed group by group.
+CI_JOBS := 4
+CI_THREADS := 5
+
 ci:
-	$(MAKE) -j 2 function function-revc SIGNOFF_JOBS=7
+	$(MAKE) -j 4 --output-sync=target ci-function ci-function-revc ci-proofs ci-place
+
+ci-function:
+	$(MAKE) function SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-function-revc:
+	$(MAKE) function-revc SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-proofs:
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) formal formal-fault
 	$(MAKE) z-equiv z-equiv-fault
-	$(MAKE) place check-floorplan check-floorplan-fault
-	$(MAKE) early
+
+ci-place:
+	$(MAKE) place check-floorplan check-floorplan-fault THREADS=$(CI_THREADS)
+	$(MAKE) early SIGNOFF_JOBS=2 THREADS=$(CI_THREADS)
