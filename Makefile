@@ -110,5 +110,6 @@ include mk/revb.mk
 include mk/revc.mk
 include mk/revc_checks.mk
 include mk/pictures.mk
+include mk/revc_record.mk
 include mk/formal.mk
 include mk/area.mk
