@@ -33,8 +33,11 @@ revb-probe: place
 
 # IR-DROP FEED POINTS
 # The committed signoff/ssm.power.toml must equal this one (sign-off's rebuilt check).
+# The file is renamed into place, so that a sign-off run reading it beside
+# another make never sees it half written.
 power-sources: pdn
-	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW)/ssm.power.toml $(OPENROAD) scripts/feed_points.tcl
+	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW)/ssm.power.toml.new $(OPENROAD) scripts/feed_points.tcl
+	mv $(FLOW)/ssm.power.toml.new $(FLOW)/ssm.power.toml
 
 # WHOLE SIGN-OFF
 # The project's own checks run beside the sign-off run, with their log in

@@ -144,7 +144,8 @@ own-checks-revc:
 # into its own folder, so that revision A's is left as built.
 power-sources-revc: pdn
 	@mkdir -p $(FLOW_REVC)
-	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW_REVC)/ssm.power.toml $(OPENROAD) scripts/feed_points.tcl
+	PDN_DB=$(FLOW)/3_pdn.odb POWER_TOML=$(FLOW_REVC)/ssm.power.toml.new $(OPENROAD) scripts/feed_points.tcl
+	mv $(FLOW_REVC)/ssm.power.toml.new $(FLOW_REVC)/ssm.power.toml
 
 # The sums are compared last, after the sign-off run and the own checks.
 signoff-revc: gds-revc synth-revc power-sources-revc
