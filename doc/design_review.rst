@@ -177,7 +177,7 @@ them built a small miter of the two ports. The budget figures are from run R27.
      - serious
      - Release 1.2 is declared only with SIGNOFF PASS for both revisions.
        Otherwise main returns to release 1.1's RTL, settings and goals.
-     - README, release sections
+     - release notes, release sections
    * - AR-3
      - The four-entry write-back history of each port keeps one upset read by
        two tracks two clocks apart to one count (DR-7). Counting it as

@@ -7,8 +7,9 @@ die edge. It takes one clock and one synchronous reset. This note gives what
 the chip team needs to place, supply, clock and time it. Figures name the run
 that measured them (``runs/``): R30 is revision A's signed-off run and R31
 revision B's signed-off ECO on it, and R32 rebuilt both byte for byte from a
-clean clone for release 1.2 (README, Release 1.2). Release 1.1's figures, for
-its die of 1,954.56 x 1,315.44 um, are in this note at that release's commit.
+clean clone for release 1.2 (release notes, Release 1.2). Release 1.1's
+figures, for its die of 1,954.56 x 1,315.44 um, are in this note at that
+release's commit.
 
 Pins
 ----
