@@ -65,6 +65,10 @@ for cell in streamed.each_cell():
         print("ERROR: orphan cell %s" % cell.name)
         errors += 1
 
-streamed.write(gds_file)
+# Without timestamps the stream depends only on the layout, so that a rebuild
+# gives the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(gds_file, options)
 print("wrote %s, %d cells, %d errors" % (gds_file, streamed.cells(), errors))
 sys.exit(1 if errors else 0)
