@@ -143,7 +143,8 @@ Opcode  Operation     Data words  Action
                                   only; no reply
 2       read          0           read the named lane's word and reply with the
                                   named half of the stored bits and the flags
-3       status read   0           reply with counter ``address[2:0]`` (0 to 5)
+3       status read   0           reply with counter ``address[2:0]`` (0 to 5),
+                                  or for 7 with the stepping code (revision D1)
 4       status clear  0           clear counter ``address[2:0]`` (0 to 5), or
                                   all six for 7
 5 to 7  none                      malformed
@@ -156,10 +157,11 @@ ignore the table field.
 
 A command is malformed, dropped, and counted as one protocol error when its
 opcode is 5 to 7, its table field is 5 to 7 (write, raw write, read), a read
-names half 1 of a geometry word, a status read names counter 6 or 7, a status
-clear names counter 6, or the number of data words since the last command
-differs from what the operation needs. Every command, malformed or not, ends
-the packet and clears the data words.
+names half 1 of a geometry word, a status read or a status clear names counter
+6, or the number of data words since the last command differs from what the
+operation needs. In revisions A to D a status read of counter 7 is malformed
+as well. Revision D1 replies to it with the stepping code. Every command,
+malformed or not, ends the packet and clears the data words.
 
 A configuration word is also dropped and counted as one protocol error when:
 
@@ -188,7 +190,8 @@ Bits   Field      Meaning
 44:37  address    the command's address field
 36:32  reserved   0
 31:0   data       read: the named half of the stored codeword, uncorrected;
-                  status read: the counter in bits 15:0, 0 above
+                  status read: the counter in bits 15:0, 0 above, or for
+                  counter 7 the stepping code (revision D1)
 =====  =========  ==================================================
 
 Status counters
@@ -215,6 +218,21 @@ Several events can land in one clock, and each counts. A status read returns a
 value that includes every event caused by inputs sampled 16 or more clocks
 before the command, and none caused by inputs sampled after it. The same holds
 for what a status clear removes. Scrubber events have no such bound.
+
+Stepping code
+-------------
+
+Revision D1 replies to a status read of counter 7 with the stepping code
+0x00D1 in data bits 15:0 and counts no protocol error. The code names the
+layout that the block was built on.
+
+=====  =============  =====  ============================================
+Bits   Field          Value  Meaning
+=====  =============  =====  ============================================
+15:8   reserved       0
+7:4    base stepping  0xD    revision of the base layers (D)
+3:0    metal          1      metal revision on that base (1)
+=====  =============  =====  ============================================
 
 Requests that meet
 ------------------

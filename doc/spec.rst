@@ -691,3 +691,40 @@ Metal5 straps and SRAM places to revision B's, and every scan chain to
 revision B's order with only the new registers inserted. Sign-off's
 equivalence check compares revision C's netlist with the patched RTL's
 synthesis, and its RTL check with the patched RTL.
+
+Revision D1
+-----------
+
+Revision D is revision C with spare cells in its free sites, and has revision
+C's function. Revision D1 is a metal-only change on revision D's database. It
+gives the block a stepping code that software can read:
+
+* A status read of counter 7 replies with the stepping code 0x00D1 in data
+  bits 15:0, with bits 31:16 at 0, and counts no protocol error. Bits 7:4 of
+  the code name the base stepping (D) and bits 3:0 the metal revision (1).
+  The reply leaves 12 clocks after its command, as every reply does, and
+  follows the reset rules of any status read.
+* A status read or a status clear of counter 6 stays malformed, and a status
+  clear of counter 7 still clears all six counters.
+
+Revisions A to D treat a status read of counter 7 as malformed. Everything
+else is revision C's, including the corrected flag, the counts and the
+latency. The interface notes (Operations, Reply word, Stepping code) give the
+rules by revision.
+
+In the RTL, the configuration engine ORs the code, ANDed with a decode of
+counter 7 in the command's address field, into the status register at stage 1
+of its command line, and the malformed rule names counter 6 alone for a status
+read. The decode leaves out the opcode, because the status register reaches a
+reply only in a status read. In the netlist each of bits 3:0 leaves through a
+spare AND of the decode with a tie input, so that a later metal revision
+changes only ties. Bits 7, 6 and 4 are ORed with the decode, and bit 5 stays 0.
+
+The RTL, model and testbench changes are the patch ``eco/revd1.patch``, which
+``make revd1-sources`` applies after revision C's patch to copies under
+``build/revd1``. Its design file is ``eco/design_revd1.json`` and its sign-off
+configuration ``signoff/ssm_revd1.toml``. Sign-off's equivalence check compares
+revision D1's netlist with the patched RTL's synthesis. Its ``[frozen]`` table
+holds the base layers, the ports, pins and pin order, the outline, the clock
+tree and TopMetal1 against revision D's final database, and a goal of its own
+allows no cell to be added, removed, moved or resized.
