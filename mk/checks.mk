@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: bench function early xcheck xcheck-fault revb-probe power-sources signoff ci ci-function ci-function-revc \
-  ci-proofs ci-place
+  ci-function-revd1 ci-proofs ci-place
 
 # FUNCTION
 bench:
@@ -54,21 +54,24 @@ signoff: gds power-sources picture
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Four groups run side by side within 15 cores: revision A's and revision C's
-# function checks, the proofs one after another, and the flow through
+# Five groups run side by side within 15 cores: the function checks of
+# revisions A, C and D1, the proofs one after another, and the flow through
 # placement with its floorplan check and early sign-off. Their outputs are
 # printed group by group.
-CI_JOBS := 4
+CI_JOBS := 3
 CI_THREADS := 5
 
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-function ci-function-revc ci-proofs ci-place
+	$(MAKE) -j 5 --output-sync=target ci-function ci-function-revc ci-function-revd1 ci-proofs ci-place
 
 ci-function:
 	$(MAKE) function SIGNOFF_JOBS=$(CI_JOBS)
 
 ci-function-revc:
 	$(MAKE) function-revc SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-function-revd1:
+	$(MAKE) function-revd1 SIGNOFF_JOBS=$(CI_JOBS)
 
 ci-proofs:
 	$(MAKE) xcheck xcheck-fault
