@@ -109,6 +109,7 @@ include mk/signoff.mk
 include mk/revb.mk
 include mk/revc.mk
 include mk/revc_checks.mk
+include mk/revd.mk
 include mk/pictures.mk
 include mk/formal.mk
 include mk/area.mk

@@ -691,3 +691,88 @@ Metal5 straps and SRAM places to revision B's, and every scan chain to
 revision B's order with only the new registers inserted. Sign-off's
 equivalence check compares revision C's netlist with the patched RTL's
 synthesis, and its RTL check with the patched RTL.
+
+Spare cells (revision D)
+------------------------
+
+Revision D is revision C with groups of spare cells in its free sites, so
+that later fixes can be made in the metal layers alone. Its function and RTL
+are revision C's, and it is held to every target of revision B (60 ps of hold
+uncertainty, 0.6 ns maximum transition). Revisions A, B and C stay as
+released.
+
+A group holds 14 spare cells and the four tie cells of their inputs:
+
+=========================  =====  ======  ===============================
+Cell                       Count  Inputs  Tied to
+=========================  =====  ======  ===============================
+``sg13g2_inv_1``           2      1       low
+``sg13g2_nand2_1``         2      2       high
+``sg13g2_nor2_1``          2      2       low
+``sg13g2_and2_1``          1      2       low
+``sg13g2_or2_1``           1      2       low
+``sg13g2_a21oi_1``         1      3       low
+``sg13g2_o21ai_1``         1      3       low
+``sg13g2_mux2_1``          1      3       ``S`` high, data low
+``sg13g2_buf_4``           1      1       low
+``sg13g2_dlygate4sd3_1``   1      1       low
+``sg13g2_sdfrbpq_1``       1      5       ``RESET_B`` high, others low
+``sg13g2_tiehi``           1             8 loads
+``sg13g2_tielo``           3             8, 8 and 6 loads
+=========================  =====  ======  ===============================
+
+Outputs are left open. The register's clock, data, scan data and scan enable
+are tied low and its reset high, so it adds no clock load and lies in no scan
+chain. A tie cell serves at most eight inputs (Liberty's fanout limit). The
+register's ``RESET_B`` alone would need a tie-high cell of its own, so the
+NAND inputs and the mux select share it, which makes four tie cells a group
+instead of five. A group is 18 cells, 120 sites and 217.7 um2.
+
+Cells are named ``spare_<group>_<cell>_<n>``, with the group number in three
+digits from the south-west, row by row, the cell without its ``sg13g2_``
+prefix and ``n`` counting cells of one kind from 0 (``spare_017_nand2_1_1``,
+``spare_017_tielo_2``). A tie net is named ``spare_<group>_high_<n>`` or
+``spare_<group>_low_<n>``.
+
+Grid
+~~~~
+
+Every cell of revision C should have a group within 150 um (Manhattan, cell
+centre to group centre), the reach beyond which revision B's final stage
+splits a net's loads off behind buffers. A wire that a metal fix draws to a
+spare then stays within what revision B found safe for transition.
+
+Groups stand on a square grid. A grid point must lie inside the core and
+10 um clear of every keep-out, so that the group finds free sites on every
+side. Points that fall inside a keep-out are dropped. ``make spare-grid``
+reads revision C's final database (``scripts/cell_places.tcl``) and, for
+every pitch from 100 to 200 um, searches the phase of rows and columns in
+10 um steps and then 1 um steps for the least reach over the 49,730 cells of
+revision C (``scripts/spare_grid.py``). It keeps the widest pitch that meets
+150 um:
+
+=====  ====  ======  =====  ========  =========  ========
+Pitch  Rows  Groups  Cells  Area      Share of   Reach
+(um)                        (um2)     cell area  (um)
+=====  ====  ======  =====  ========  =========  ========
+100    13    157     2,826  34,183    3.95%      127.9
+110    11    134     2,412  29,176    3.37%      147.1
+120    10    116     2,088  25,256    2.92%      145.5
+130    10    102     1,836  22,208    2.57%      153.5
+140    9     88      1,584  19,160    2.22%      145.5
+150    9     83      1,494  18,071    2.09%      158.5
+160    8     64      1,152  13,935    1.61%      204.6
+=====  ====  ======  =====  ========  =========  ========
+
+The pitch is therefore 140 um, with columns from x = 20.08 um and rows at
+y = 67.34, 207.34, 347.34, 487.34, 627.34, 767.34, 907.34, 1,047.34 and
+1,187.34 um. That is 88 groups, 1,584 cells and 19,160 um2, 2.2% of revision
+C's 864,839 um2 of cell area. The rows at 207.34 and 1,047.34 um lie in lane
+0's channel (150.12 to 271.40 um) and lane 1's (991.04 to 1,112.32 um), whose
+centres are 840.92 um apart, six pitches. The two rows at 67.34 and
+1,187.34 um hold a group only east of the SRAM strips. The reach is set by
+the north-east corner east of lane 1's strip (145.5 um from a cell at
+1,756.6, 1,249.3 um to group 087). Wider pitches lose it in the channels
+and at the mouths of the curvature tables. At 150 um rows can still fall in
+both channels (181.3 and 1,081.3 um), but no phase brings the reach under
+158.5 um.
