@@ -709,7 +709,7 @@ Cell                       Count  Inputs  Tied to
 ``sg13g2_inv_1``           2      1       low
 ``sg13g2_nand2_1``         2      2       high
 ``sg13g2_nor2_1``          2      2       low
-``sg13g2_and2_1``          1      2       low
+``sg13g2_and2_1``          1      2       high
 ``sg13g2_or2_1``           1      2       low
 ``sg13g2_a21oi_1``         1      3       low
 ``sg13g2_o21ai_1``         1      3       low
@@ -725,8 +725,8 @@ Outputs are left open. The register's clock, data, scan data and scan enable
 are tied low and its reset high, so it adds no clock load and lies in no scan
 chain. A tie cell serves at most eight inputs (Liberty's fanout limit). The
 register's ``RESET_B`` alone would need a tie-high cell of its own, so the
-NAND inputs and the mux select share it, which makes four tie cells a group
-instead of five. A group is 18 cells, 120 sites and 217.7 um2.
+NAND and AND inputs and the mux select share it, which makes four tie cells
+a group instead of five. A group is 18 cells, 120 sites and 217.7 um2.
 
 Cells are named ``spare_<group>_<cell>_<n>``, with the group number in three
 digits from the south-west, row by row, the cell without its ``sg13g2_``
@@ -776,3 +776,77 @@ the north-east corner east of lane 1's strip (145.5 um from a cell at
 and at the mouths of the curvature tables. At 150 um rows can still fall in
 both channels (181.3 and 1,081.3 um), but no phase brings the reach under
 158.5 um.
+
+ECO
+~~~
+
+Revision D is an ECO on revision C's final database, in two stages with
+their checkpoints under ``build/flow_revd``, at a pinned 4 threads. Like
+revision C's, its sessions run in a work folder (``build/flow_revd/work``)
+where ``build/flow`` and ``build/flow_revb`` lead to revision D's folder, and
+they source revision B's procs unchanged. ``flow/eco_revd_common.tcl`` sets
+back the thread count that revision B's scripts pin, and drops check_setup's
+warning about unclocked registers when it names only the spare registers'
+clock pins.
+
+* ``make eco-revd`` (``flow/eco_revd.tcl``) takes the fill out of a square
+  of 80 um around each grid point and locks every other cell, fill included,
+  so that no cell of revision C moves. It places the spares itself rather
+  than with the legalizer, because every other wire is kept and a pin under
+  a kept wire cannot be reached. Each spare, largest first, takes the free
+  site nearest its grid point where no kept Metal1 or Via1 lies on the cell
+  and each input (and a tie's output) has a Metal2 track of its own, clear
+  of kept Metal2 and vias for a via's pad and its spacing over the whole
+  row, with room for a Via2 within the row. A square grows to 120 and then
+  160 um where a spare finds no such site, and in the widest square the
+  conditions are eased step by step. Fill is then put back in the squares
+  and nowhere else.
+* The tie nets get their guides from an incremental global route and are
+  routed in a session of their own, with every other net held as fixed
+  special wiring, as revision B's fixes are. The router's rule check of the
+  whole block follows. A violation must name a tie net, and the spare whose
+  pin lies nearest to it moves to its next site and its tie nets are routed
+  again, at most three times.
+* ``scripts/revd_kept.py`` then compares the stage's DEF with revision C's:
+  every net of revision C keeps its connections and wire, every cell its
+  master, place and status, the pins and the supply wiring are the same, and
+  the only new nets are tie nets. Fill may differ inside the squares.
+* ``make eco-revd-final`` runs revision B's final stage unchanged on
+  revision D's database. It must find no pin over 0.58 ns and no hold
+  endpoint under 0, so that it repairs nothing, and the target fails if the
+  stage reports a repair round or a resized or moved cell. The ECO stage
+  already stops when its own extraction shows either.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ssm_revd.toml`` holds revision D to every target of revision B and
+compares its netlist with revision C's patched synthesis. Its ``[frozen]``
+table holds the ports, pins and pin order, the outline, the placement of
+every cell of revision C, the clock tree and TopMetal1 against revision C's
+final database. The spare registers are named as exceptions of the clock
+tree, because the frozen check counts every cell with a clock pin as a sink
+whatever drives it. Its goals are exactly 1,584 cells added and none of
+revision C moved, resized or removed.
+
+``make own-checks-revd`` runs revision C's own checks on revision D (scan
+shift with revision C's chain report, clock slew, hold-buffer area, an empty
+TopMetal2, the views read back and ``revd-frozen``, which holds the Metal5
+straps, SRAM places and chain order to revision C's), each with its fault
+target, and two of its own:
+
+* ``spare-count`` reads the database and fails unless every grid point has
+  its group with exactly the group's cells, every spare input is on a tie
+  net of its own group with at most eight loads, every spare output is open,
+  and the register's clock, data and scan pins are tied low and its reset
+  high. It reports the area by kind and the largest reach from a cell of
+  revision C to its nearest group, which must be within 150 um.
+  ``spare-count-fault`` takes out the group nearest the core's centre, which
+  must be named as missing. That gap alone does not break 150 um, since a
+  cell on a removed grid point is one pitch from four others.
+* ``revd-kept`` is the comparison above on the final DEF, and
+  ``revd-kept-fault`` moves one point of one net's wire by a track.
+
+``scripts/clock_slew.tcl`` counts a register whose clock pin is on a tie net
+apart, so that the spare registers do not break its count of sinks on the
+tree.

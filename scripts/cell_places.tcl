@@ -62,6 +62,34 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}] [master_area $master]]
   incr cells
 }
+# SPARE PINS
+# Every signal pin of a spare and every net on them, with its driver and loads.
+set spare_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    puts $channel "pin [$inst getName] [[$iterm getMTerm] getName] [[$iterm getMTerm] getIoType] $name"
+    if {$net ne "NULL"} {
+      dict set spare_nets $name $net
+    }
+  }
+}
+dict for {name net} $spare_nets {
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set drivers [concat $drivers [lmap bterm [$net getBTerms] {$bterm getName}]]
+  puts $channel "net $name [expr {[llength $drivers] ? [join $drivers ,] : "-"}] $loads"
+}
 close $channel
 if {$cells == 0 || $keepouts == 0} {
   fail "$db has $cells cells and $keepouts keep-outs"

@@ -69,12 +69,26 @@ while {[llength $nets]} {
   }
 }
 
-# Every register and every SRAM must hang on the tree, or the walk missed a branch.
+# Every register and every SRAM must hang on the tree, or the walk missed a
+# branch. A spare register's clock pin is tied low and hangs on no tree.
 set register_pins 0
+set tied_pins 0
 foreach pin [all_registers -clock_pins] {
-  if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+  if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} continue
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+    if {[regexp {^sg13g2_tie(hi|lo)$} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {$tied} {
+    incr tied_pins
+  } else {
     incr register_pins
   }
+}
+if {$tied_pins} {
+  puts "INFO clock-slew: $tied_pins register clock pins tied to a constant, not on the tree"
 }
 set register_sinks 0
 set sram_sinks 0

@@ -1,6 +1,9 @@
 import sys
 from collections import defaultdict
 
+# The check's name, revb-frozen unless a third argument gives another.
+CHECK = sys.argv[3] if len(sys.argv) > 3 else "revb-frozen"
+
 
 def read(path):
     items = defaultdict(list)
@@ -11,7 +14,7 @@ def read(path):
                 continue
             kind = {"strap": "straps", "sram": "srams", "chain": "chains", "link": "chains"}.get(words[0])
             if kind is None:
-                raise SystemExit(f"FAIL revb-frozen: unparsed line in {path}: {line.strip()}")
+                raise SystemExit(f"FAIL {CHECK}: unparsed line in {path}: {line.strip()}")
             items[kind].append(line.rstrip("\n"))
     return items
 
@@ -22,15 +25,15 @@ final = read(final_path)
 failed = False
 for kind, name in (("straps", "Metal5 straps"), ("srams", "SRAM places"), ("chains", "scan chain order")):
     if not start[kind]:
-        print(f"FAIL revb-frozen {kind}: the start database has no {name}")
+        print(f"FAIL {CHECK} {kind}: the start database has no {name}")
         failed = True
         continue
     lost = [line for line in start[kind] if line not in set(final[kind])]
     new = [line for line in final[kind] if line not in set(start[kind])]
     if lost or new or start[kind] != final[kind]:
         first = (lost or new or ["order differs"])[0]
-        print(f"FAIL revb-frozen {kind}: {len(lost)} lines lost, {len(new)} new, first: {first}")
+        print(f"FAIL {CHECK} {kind}: {len(lost)} lines lost, {len(new)} new, first: {first}")
         failed = True
     else:
-        print(f"PASS revb-frozen {kind}: {len(start[kind])} lines equal")
+        print(f"PASS {CHECK} {kind}: {len(start[kind])} lines equal")
 sys.exit(1 if failed else 0)

@@ -1,0 +1,2 @@
+source flow/eco_revd_common.tcl
+source flow/eco_revb_final.tcl
