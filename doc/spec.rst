@@ -795,9 +795,9 @@ clock pins.
   than with the legalizer, because every other wire is kept and a pin under
   a kept wire cannot be reached. Each spare, largest first, takes the free
   site nearest its grid point where no kept Metal1 or Via1 lies on the cell
-  and each input (and a tie's output) has a Metal2 track of its own, clear
-  of kept Metal2 and vias for a via's pad and its spacing over the whole
-  row, with room for a Via2 within the row. A square grows to 120 and then
+  and each input (and a tie's output) has a Metal2 track that no pin of
+  another net takes, clear of kept Metal2 and vias for a via's pad and its
+  spacing over the whole row, with room for a Via2 within the row. A square grows to 120 and then
   160 um where a spare finds no such site, and in the widest square the
   conditions are eased step by step. Fill is then put back in the squares
   and nowhere else.

@@ -193,16 +193,16 @@ step netlist
 # pins reachable: the legalizer's nearest free site put 442 of 2,640 inputs
 # under kept Metal2, and the tie route left 1,171 shorts with it. Each spare
 # takes the free site nearest its grid point where no kept Metal1 or Via1
-# lies on the cell and each input (and a tie's output) has a Metal2 track of
-# its own over it. The track must be clear of kept Metal2 and vias for a
-# via's pad and its spacing over the whole row, with room for a Via2 to
-# Metal3 within the row, because a check at the pin alone still left 60
-# shorts, at pins beside kept vias and at the register's D and SCD, which
-# share a track. Cells go largest first, and a group whose cell finds no
-# such site has its square widened. In the widest square, a cell that still
-# finds none may do without the Via2, and then with room for a plain wire
-# only (half a 0.2 um wire and its spacing, 309 dbu), and last with tracks
-# shared, which the south-east strip's port wires need.
+# lies on the cell and each input (and a tie's output) has a Metal2 track
+# over it that no pin of another net takes. The track must be clear of kept
+# Metal2 and vias for a via's pad and its spacing over the whole row, with
+# room for a Via2 to Metal3 within the row, because a check at the pin alone
+# still left 60 shorts, at pins beside kept vias and at the register's D and
+# SCD, which share a track. Cells go largest first, and a group whose cell
+# finds no such site has its square widened. In the widest square, a cell
+# that still finds none may do without the Via2, and then with room for a
+# plain wire only (half a 0.2 um wire and its spacing, 309 dbu), and last
+# with tracks shared.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set track_pitch [expr {round($track_pitch_x * $dbu)}]
@@ -296,9 +296,9 @@ foreach master [lsort -unique [lmap inst $spares {[$inst getMaster] getName}]] {
   }]
 }
 
-proc open_track {track y} {
+proc open_track {track y net} {
   global access_halfwidth escape_required claimed track_state
-  if {$::distinct_required && [dict exists $claimed $track,$y]} {
+  if {$::distinct_required && [dict exists $claimed $track,$y] && [dict get $claimed $track,$y] ne $net} {
     return 0
   }
   set key $track,$y,$access_halfwidth,$escape_required
@@ -327,31 +327,37 @@ proc track_clear {track y} {
   return 0
 }
 
-# The tracks that a spare's pins take at a site, one a pin and none shared,
-# or an empty list where a pin has none left.
-proc pin_tracks {master orient x y width} {
+# The tracks that a spare's pins take at a site, one a pin and none shared
+# with a pin of another net, as {track net ...}, or an empty list where a pin
+# has none left.
+proc pin_tracks {inst orient x y width} {
   global pin_boxes track_pitch row_height
   if {[kept_overlap m1 $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
     return {}
   }
   set options [dict create]
-  foreach box [dict get $pin_boxes $master $orient] {
+  set nets [dict create]
+  foreach box [dict get $pin_boxes [[$inst getMaster] getName] $orient] {
     lassign $box pin x0 y0 x1 y1
+    set net [[[$inst findITerm $pin] getNet] getName]
+    dict set nets $pin $net
     dict lappend options $pin
     for {set track [expr {(($x + $x0 + $track_pitch - 1) / $track_pitch) * $track_pitch}]} {$track <= $x + $x1} {incr track $track_pitch} {
-      if {[open_track $track $y]} {
+      if {[open_track $track $y $net]} {
         dict lappend options $pin $track
       }
     }
   }
-  set taken {}
+  set taken [dict create]
   foreach entry [lsort -integer -index 1 [lmap pin [dict keys $options] {list $pin [llength [dict get $options $pin]]}]] {
     set pin [lindex $entry 0]
-    set free [lmap track [lsort -unique [dict get $options $pin]] {expr {$::distinct_required && $track in $taken ? [continue] : $track}}]
+    set net [dict get $nets $pin]
+    set free [lmap track [lsort -unique [dict get $options $pin]] {
+      expr {$::distinct_required && [dict exists $taken $track] && [dict get $taken $track] ne $net ? [continue] : $track}}]
     if {![llength $free]} {
       return {}
     }
-    lappend taken [lindex $free 0]
+    dict set taken [lindex $free 0] $net
   }
   return $taken
 }
@@ -425,10 +431,10 @@ proc place_spare {inst number} {
   foreach candidate [lsort -real -index 0 $candidates] {
     lassign $candidate gap x y orient
     if {[dict exists $::forbidden [$inst getName],$x,$y]} continue
-    set tracks [pin_tracks $master $orient $x $y $width]
+    set tracks [pin_tracks $inst $orient $x $y $width]
     if {[llength $tracks]} {
-      foreach track $tracks {
-        dict set ::claimed $track,$y 1
+      dict for {track net} $tracks {
+        dict set ::claimed $track,$y $net
       }
       $inst setOrient $orient
       $inst setLocation $x $y
@@ -652,6 +658,11 @@ for {set fix 1} {$violations > 0 && $fix <= $revb_fixes} {incr fix} {
   if {$overflow > 0} {
     fail "global route overflow $overflow, congestion in $revb_reports/eco_revd_congestion_fix$fix.rpt"
   }
+  # The placer keeps its own copy of the rows from its last call, so it reads
+  # the moved spares again, every cell locked, before the fill goes back.
+  set held [lock_placed_cells]
+  detailed_placement
+  release_locked_cells $held
   filler_placement $filler_cells
   global_connect
   check_placement
