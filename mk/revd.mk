@@ -21,13 +21,14 @@ spare-grid:
 
 # WORK FOLDER
 # Revision B's scripts write to build/flow_revb and flow/common.tcl to
-# build/flow, so revision D's sessions run in a work folder where both lead to
-# revision D's own folder. Links are absolute because build/ can be a link.
+# build/flow, so revision D's sessions run in a work folder where both, and
+# build/flow_revd for the views, lead to revision D's own folder. Links are absolute because build/ can be a link.
 revd-work:
 	@mkdir -p $(REVD_WORK)/build
 	@for folder in flow constraints scripts; do ln -sfn $(CURDIR)/$$folder $(REVD_WORK)/$$folder; done
 	@ln -sfn $(CURDIR)/$(FLOW_REVD) $(REVD_WORK)/build/flow
 	@ln -sfn $(CURDIR)/$(FLOW_REVD) $(REVD_WORK)/build/flow_revb
+	@ln -sfn $(CURDIR)/$(FLOW_REVD) $(REVD_WORK)/build/flow_revd
 	@mkdir -p build/views
 	@ln -sfn $(CURDIR)/build/views $(REVD_WORK)/build/views
 
