@@ -692,6 +692,165 @@ revision B's order with only the new registers inserted. Sign-off's
 equivalence check compares revision C's netlist with the patched RTL's
 synthesis, and its RTL check with the patched RTL.
 
+Spare cells (revision D)
+------------------------
+
+Revision D is revision C with groups of spare cells in its free sites, so
+that later fixes can be made in the metal layers alone. Its function and RTL
+are revision C's, and it is held to every target of revision B (60 ps of hold
+uncertainty, 0.6 ns maximum transition). Revisions A, B and C stay as
+released.
+
+A group holds 14 spare cells and the four tie cells of their inputs:
+
+=========================  =====  ======  ===============================
+Cell                       Count  Inputs  Tied to
+=========================  =====  ======  ===============================
+``sg13g2_inv_1``           2      1       low
+``sg13g2_nand2_1``         2      2       high
+``sg13g2_nor2_1``          2      2       low
+``sg13g2_and2_1``          1      2       high
+``sg13g2_or2_1``           1      2       low
+``sg13g2_a21oi_1``         1      3       low
+``sg13g2_o21ai_1``         1      3       low
+``sg13g2_mux2_1``          1      3       ``S`` high, data low
+``sg13g2_buf_4``           1      1       low
+``sg13g2_dlygate4sd3_1``   1      1       low
+``sg13g2_sdfrbpq_1``       1      5       ``RESET_B`` high, others low
+``sg13g2_tiehi``           1             8 loads
+``sg13g2_tielo``           3             8, 8 and 6 loads
+=========================  =====  ======  ===============================
+
+Outputs are left open. The register's clock, data, scan data and scan enable
+are tied low and its reset high, so it adds no clock load and lies in no scan
+chain. A tie cell serves at most eight inputs (Liberty's fanout limit). The
+register's ``RESET_B`` alone would need a tie-high cell of its own, so the
+NAND and AND inputs and the mux select share it, which makes four tie cells
+a group instead of five. A group is 18 cells, 120 sites and 217.7 um2.
+
+Cells are named ``spare_<group>_<cell>_<n>``, with the group number in three
+digits from the south-west, row by row, the cell without its ``sg13g2_``
+prefix and ``n`` counting cells of one kind from 0 (``spare_017_nand2_1_1``,
+``spare_017_tielo_2``). A tie net is named ``spare_<group>_high_<n>`` or
+``spare_<group>_low_<n>``.
+
+Grid
+~~~~
+
+Every cell of revision C should have a group within 150 um (Manhattan, cell
+centre to group centre), the reach beyond which revision B's final stage
+splits a net's loads off behind buffers. A wire that a metal fix draws to a
+spare then stays within what revision B found safe for transition.
+
+Groups stand on a square grid. A grid point must lie inside the core and
+10 um clear of every keep-out, so that the group finds free sites on every
+side. Points that fall inside a keep-out are dropped. ``make spare-grid``
+reads revision C's final database (``scripts/cell_places.tcl``) and, for
+every pitch from 100 to 200 um, searches the phase of rows and columns in
+10 um steps and then 1 um steps for the least reach over the 49,730 cells of
+revision C (``scripts/spare_grid.py``). It keeps the widest pitch that meets
+150 um:
+
+=====  ====  ======  =====  ========  =========  ========
+Pitch  Rows  Groups  Cells  Area      Share of   Reach
+(um)                        (um2)     cell area  (um)
+=====  ====  ======  =====  ========  =========  ========
+100    13    157     2,826  34,183    3.95%      127.9
+110    11    134     2,412  29,176    3.37%      147.1
+120    10    116     2,088  25,256    2.92%      145.5
+130    10    102     1,836  22,208    2.57%      153.5
+140    9     88      1,584  19,160    2.22%      145.5
+150    9     83      1,494  18,071    2.09%      158.5
+160    8     64      1,152  13,935    1.61%      204.6
+=====  ====  ======  =====  ========  =========  ========
+
+The pitch is therefore 140 um, with columns from x = 20.08 um and rows at
+y = 67.34, 207.34, 347.34, 487.34, 627.34, 767.34, 907.34, 1,047.34 and
+1,187.34 um. That is 88 groups, 1,584 cells and 19,160 um2, 2.2% of revision
+C's 864,839 um2 of cell area. The rows at 207.34 and 1,047.34 um lie in lane
+0's channel (150.12 to 271.40 um) and lane 1's (991.04 to 1,112.32 um), whose
+centres are 840.92 um apart, six pitches. The two rows at 67.34 and
+1,187.34 um hold a group only east of the SRAM strips. The reach is set by
+the north-east corner east of lane 1's strip (145.5 um from a cell at
+1,756.6, 1,249.3 um to group 087). Wider pitches lose it in the channels
+and at the mouths of the curvature tables. At 150 um rows can still fall in
+both channels (181.3 and 1,081.3 um), but no phase brings the reach under
+158.5 um.
+
+ECO
+~~~
+
+Revision D is an ECO on revision C's final database, in two stages with
+their checkpoints under ``build/flow_revd``, at a pinned 4 threads. Like
+revision C's, its sessions run in a work folder (``build/flow_revd/work``)
+where ``build/flow`` and ``build/flow_revb`` lead to revision D's folder, and
+they source revision B's procs unchanged. ``flow/eco_revd_common.tcl`` sets
+back the thread count that revision B's scripts pin, and drops check_setup's
+warning about unclocked registers when it names only the spare registers'
+clock pins.
+
+* ``make eco-revd`` (``flow/eco_revd.tcl``) takes the fill out of a square
+  of 80 um around each grid point and locks every other cell, fill included,
+  so that no cell of revision C moves. It places the spares itself rather
+  than with the legalizer, because every other wire is kept and a pin under
+  a kept wire cannot be reached. Each spare, largest first, takes the free
+  site nearest its grid point where no kept Metal1 or Via1 lies on the cell
+  and each input (and a tie's output) has a Metal2 track that no pin of
+  another net takes, clear of kept Metal2 and vias for a via's pad and its
+  spacing over the whole row, with room for a Via2 within the row. A square grows to 120 and then
+  160 um where a spare finds no such site, and in the widest square the
+  conditions are eased step by step. Fill is then put back in the squares
+  and nowhere else.
+* The tie nets get their guides from an incremental global route and are
+  routed in a session of their own, with every other net held as fixed
+  special wiring, as revision B's fixes are. The router's rule check of the
+  whole block follows. A violation must name a tie net, and the spare whose
+  pin lies nearest to it moves to its next site and its tie nets are routed
+  again, at most three times.
+* ``scripts/revd_kept.py`` then compares the stage's DEF with revision C's:
+  every net of revision C keeps its connections and wire, every cell its
+  master, place and status, the pins and the supply wiring are the same, and
+  the only new nets are tie nets. Fill may differ inside the squares.
+* ``make eco-revd-final`` runs revision B's final stage unchanged on
+  revision D's database. It must find no pin over 0.58 ns and no hold
+  endpoint under 0, so that it repairs nothing, and the target fails if the
+  stage reports a repair round or a resized or moved cell. The ECO stage
+  already stops when its own extraction shows either.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ssm_revd.toml`` holds revision D to every target of revision B and
+compares its netlist with revision C's patched synthesis. Its ``[frozen]``
+table holds the ports, pins and pin order, the outline, the placement of
+every cell of revision C, the clock tree and TopMetal1 against revision C's
+final database. The spare registers are named as exceptions of the clock
+tree, because the frozen check counts every cell with a clock pin as a sink
+whatever drives it. Its goals are exactly 1,584 cells added and none of
+revision C moved, resized or removed.
+
+``make own-checks-revd`` runs revision C's own checks on revision D (scan
+shift with revision C's chain report, clock slew, hold-buffer area, an empty
+TopMetal2, the views read back and ``revd-frozen``, which holds the Metal5
+straps, SRAM places and chain order to revision C's), each with its fault
+target, and two of its own:
+
+* ``spare-count`` reads the database and fails unless every grid point has
+  its group with exactly the group's cells, every spare input is on a tie
+  net of its own group with at most eight loads, every spare output is open,
+  and the register's clock, data and scan pins are tied low and its reset
+  high. It reports the area by kind and the largest reach from a cell of
+  revision C to its nearest group, which must be within 150 um.
+  ``spare-count-fault`` takes out the group nearest the core's centre, which
+  must be named as missing. That gap alone does not break 150 um, since a
+  cell on a removed grid point is one pitch from four others.
+* ``revd-kept`` is the comparison above on the final DEF, and
+  ``revd-kept-fault`` moves one point of one net's wire by a track.
+
+``scripts/clock_slew.tcl`` counts a register whose clock pin is on a tie net
+apart, so that the spare registers do not break its count of sinks on the
+tree.
+
 Revision D1
 -----------
 
