@@ -305,7 +305,27 @@
    function automatic bit [3:0] found_of(bit [55:0] data);
      return {data[43], data[32], data[21], data[10]};
    endfunction
-@@ -834,6 +877,7 @@
+@@ -712,9 +755,11 @@
+     step();
+     require(table_flag(1) && found_of(expected(1)) == 0, "double curvature error flagged");
+     require(!table_flag(0) && found_of(expected(0)) == 4'hf, "lane 0 copy unaffected");
++    expect_flag(1, 0, "curvature double error");
+     shoot_tagged(1, frame_tag, 11, phi0);
+     step();
+     require(table_flag(1) && frame_flag(1), "frame error with table error");
++    expect_flag(1, 0, "frame error over a curvature double error");
+     idle(STATUS_DELAY);
+     require_counter(UNCORRECTABLE, 2, COUNTER_MAX, "two uncorrectable reads");
+     status_read(0, FRAME_ERRORS);
+@@ -738,6 +783,7 @@
+     step();
+     require(found_of(expected(1)) == 4'b1011 && table_flag(1) && z_of(expected(1), 2) == 0,
+             "double geometry error clears one superlayer");
++    expect_flag(1, 0, "geometry double error");
+     idle(WRITEBACK_IDLE + 4);
+     read_word(0, 2, 90, 0);
+     read_word(1, 3, 91, 0);
+@@ -834,6 +880,7 @@
      status_clear(7);
      idle(STATUS_DELAY);
      write_back_after_reset();
@@ -313,7 +333,7 @@
      status_clear(7);
      idle(STATUS_DELAY);
      status_all(0);
-@@ -861,11 +905,13 @@
+@@ -861,11 +908,13 @@
      send_data({7'b0, value}, 4);
      shoot(0, 240, 14'(random32()));
      step();
@@ -327,7 +347,7 @@
      send_config(command_word(3'd1, 3'd0, 1, 0, 8'd241));
      idle(WRITEBACK_IDLE);
      read_word(0, 0, 240, 0);
-@@ -893,6 +939,7 @@
+@@ -893,6 +942,7 @@
      shoot(1, 25, phi0);
      step();
      require(found_of(expected(1)) == 4'b0100 && !frame_flag(1), "geometry word 200 read by the track");
@@ -335,7 +355,7 @@
      step();
      send_config(command_word(3'd0, 3'd3, 0, 0, 8'd200));
      idle(WRITEBACK_IDLE);
-@@ -914,6 +961,8 @@
+@@ -914,6 +964,8 @@
        require(i < 3 || model.clean(0, address), "filler words clean");
        shoot(0, 8'(address), 14'(random32()));
        step();
@@ -344,7 +364,7 @@
      end
      idle(STATUS_DELAY);
      expect_counter(DROPPED_WRITES, 1, 1, "third upset dropped on the full queue");
-@@ -937,10 +986,11 @@
+@@ -937,10 +989,11 @@
        raw_curvature(1, a, flipped_at(model.stored(5, a), 8 + 16 * below(4) + below(8)));
      end
      for (int i = 0; i < 12; i++) begin
@@ -358,7 +378,7 @@
      end
      idle(STATUS_DELAY);
      expect_counter(CORRECTED, 2, 2, "both upsets queued and counted");
-@@ -968,6 +1018,7 @@
+@@ -968,6 +1021,7 @@
        send_config(data_word(word[63:48]));
        shoot(0, 8'(address), 14'(random32()));
        step();
@@ -366,7 +386,7 @@
        send_config(data_word(word[47:32]));
        send_config(data_word(word[31:16]));
        send_config(data_word(word[15:0]));
-@@ -975,6 +1026,7 @@
+@@ -975,6 +1029,7 @@
        if (late) step();
        shoot(0, 8'(address), 14'(random32()));
        step();
@@ -374,7 +394,7 @@
        idle(STATUS_DELAY);
        if (late) expect_counter(CORRECTED, 2, 2, "request five clocks after a write-back counted");
        else expect_counter(CORRECTED, 1, 1, "request four clocks after a write-back not counted");
-@@ -985,6 +1037,119 @@
+@@ -985,6 +1040,203 @@
      idle(SCRUB_MARGIN);
    endtask
  
@@ -413,6 +433,15 @@
 +          for (int l = 0; l < 2; l++) begin
 +            require(found_of(expected(l)) == 4'(1 << (k - 1)), "one superlayer found");
 +            expect_flag(l, 1, $sformatf("geometry upset in superlayer %0d", k - 1));
++          end
++        end else if (phase == 4 && k > 0) begin
++          // track with no hit right behind, aimed half a chamber away
++          for (int l = 0; l < 2; l++)
++            shoot(l, 8'(code[l]), aim(l, code[l], k - 1, (spot[l][k - 1] + SIZE[k - 1] / 2) % SIZE[k - 1]));
++          step();
++          for (int l = 0; l < 2; l++) begin
++            require(found_of(expected(l)) == 0, "no hit for the track behind");
++            expect_flag(l, 0, "no hit right behind a geometry upset");
 +          end
 +        end else if (phase == 6 && k == 1) begin
 +          // upset in superlayer 1 at the predicted position, hits in superlayer 0 only
@@ -463,6 +492,40 @@
 +    write_curvature(155, curvature_data());
 +    for (int s = 0; s < 4; s++) write_geometry(s, position[s], geometry_data());
 +
++    // The next part's reset would cut geometry writes still on their way to
++    // the banks, and leave upsets behind for the scrub count at the end.
++    idle(LATENCY);
++
++    // geometry double error beside an upset, curvature in lane 0 and geometry in lane 1
++    pulse_reset(1);
++    idle(1);
++    require(model.clean(0, 156) && model.stored(0, 156) == model.stored(5, 156), "curvature word 156 clean");
++    phi0 = aim(0, 156, 0, SIZE[0] - 24 + below(8));
++    for (int s = 0; s < 4; s++) begin
++      position[s] = index_of(0, 156, phi0, s);
++      require(model.clean(1 + s, position[s]) && model.clean(6 + s, position[s]), "geometry words under the track clean");
++    end
++    require(model.may_plant_single(0, 156) && model.may_plant_single(6, position[0]), "upset words free");
++    raw_curvature(0, 156, flipped(0, model.stored(0, 156), 1));
++    raw_geometry(1, 0, position[0], flipped(6, model.stored(6, position[0]), 1));
++    for (int l = 0; l < 2; l++) raw_geometry(l, 3, position[3], flipped(l * 5 + 4, model.stored(l * 5 + 4, position[3]), 2));
++    wait_phase(0);
++    step();
++    wait_phase(4);
++    for (int s = 0; s < 4; s++) plant(s, position[s]);
++    wait_phase(2);
++    shoot(0, 156, phi0);
++    shoot(1, 156, phi0);
++    step();
++    for (int l = 0; l < 2; l++) begin
++      require(table_flag(l) && found_of(expected(l)) == 4'b0111, "double error in superlayer 3");
++      expect_flag(l, 1, l == 0 ? "curvature upset beside a geometry double error" : "geometry upset beside a geometry double error");
++    end
++    idle(WRITEBACK_IDLE);
++    require(model.clean(0, 156) && model.clean(6, position[0]), "upsets written back");
++    write_geometry(3, position[3], geometry_data());
++    idle(LATENCY);
++
 +    // frame error over a curvature upset, replies beside flagged results
 +    pulse_reset(1);
 +    idle(1);
@@ -489,12 +552,53 @@
 +    idle(WRITEBACK_IDLE);
 +    for (int l = 0; l < 2; l++) require(model.clean(l * 5, 250 + l), "curvature upsets written back");
 +    idle(SCRUB_MARGIN);
++
++    // scrubbed upsets beside tracks with no hit
++    // Each geometry bank of both lanes gets two upsets half a bank apart, and
++    // tracks that find no hit then fill both lanes for a whole scrub pass.
++    // Planting takes fewer clocks than the gap, so the scrubber can reach at
++    // most one upset of a bank before the tracks run, and reads the other in
++    // the midst of them.
++    for (int m = 0; m < MACROS; m++) require(model.singles_in(m) == 0, "no upset left");
++    status_clear(7);
++    idle(STATUS_DELAY);
++    for (int l = 0; l < 2; l++)
++      for (int s = 0; s < 4; s++) begin
++        int m = l * 5 + 1 + s;
++        int first = below(SIZE[s]);
++        int tries = 0;
++        while (tries < SIZE[s] &&
++               !(model.may_plant_single(m, first) && model.may_plant_single(m, (first + SIZE[s] / 2) % SIZE[s]))) begin
++          first = (first + 1) % SIZE[s];
++          tries++;
++        end
++        require(tries < SIZE[s], "geometry words half a bank apart free");
++        for (int i = 0; i < 2; i++) begin
++          int address = (first + i * SIZE[s] / 2) % SIZE[s];
++          raw_geometry(l, s, address, flipped(m, model.stored(m, address), 1));
++        end
++      end
++    repeat (SIZE[3] + 2 * LATENCY) begin
++      for (int l = 0; l < 2; l++) begin
++        int c = below(256);
++        while (!model.clean(l * 5, c)) c = (c + 1) % 256;
++        shoot(l, 8'(c), 14'(random32()));
++      end
++      step();
++      for (int l = 0; l < 2; l++) begin
++        require(found_of(expected(l)) == 0 && !frame_flag(l) && !table_flag(l), "track with no hit");
++        expect_flag(l, 0, "no hit while the scrubber reads upsets");
++      end
++    end
++    idle(WRITEBACK_IDLE);
++    expect_counter(CORRECTED, 16, 16, "scrubber finds every upset once");
++    idle(SCRUB_MARGIN);
 +  endtask
 +
    // FRAMES
    task automatic run_frames();
      bit [13:0] first_phi, second_phi, phi0;
-@@ -1176,6 +1341,45 @@
+@@ -1176,6 +1428,45 @@
      require(model.in_step && model.read_valid, "frames resume after reset");
      status_all(1);
  
