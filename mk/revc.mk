@@ -3,7 +3,8 @@
 REVC_SRC := build/revc
 REVC_DESIGN := eco/design_revc.json
 
-.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault eco-revc eco-revc-hold eco-revc-final bench-revc-fault
+.PHONY: revc-sources function-revc revc-work synth-revc flags-revc flags-revc-fault eco-revc eco-revc-hold eco-revc-final bench-revc-fault \
+  bench-revc-found-fault bench-revc-flag-faults
 
 # PATCHED SOURCES
 # The released RTL, model and testbench are copied and the patch is applied to
@@ -33,6 +34,103 @@ bench-revc-fault: revc-sources
 	  echo "bench-revc-fault: the bench failed the lane without the flag, as it should"; \
 	fi; \
 	$(MAKE) -s revc-sources; \
+	exit $$status
+
+# FLAG MUTANTS
+# One-line faults of the patched lane's flag logic. Each must fail the directed
+# run named beside it on a pinned flag, so that no random seed is needed to
+# catch it.
+flag_sed.found := s/assign geo_fixed = p8_found & geo_single;/assign geo_fixed = geo_single;/
+flag_run.found := errors
+flag_check.found := bit 44 expected 0 actual .*: no hit while the scrubber reads upsets
+
+flag_sed.found_early := s/assign geo_fixed = p8_found & geo_single;/assign geo_fixed = p7_found \& geo_single;/
+flag_run.found_early := errors
+flag_check.found_early := bit 44 expected 1 actual .*: geometry upset in superlayer 0
+
+flag_sed.found_late := s/assign geo_fixed = p8_found & geo_single;/assign geo_fixed = p9_found \& geo_single;/
+flag_run.found_late := errors
+flag_check.found_late := bit 44 expected 1 actual .*: geometry upset whose write-back a write cancels
+
+flag_sed.geo_double := s/assign geo_fixed = p8_found & geo_single;/assign geo_fixed = p8_found \& (geo_single | geo_double);/
+flag_run.geo_double := errors
+flag_check.geo_double := bit 44 expected 0 actual .*: geometry double error
+
+flag_sed.geo_lost := s/p9_corrected <= p8_corrected | (|geo_fixed);/p9_corrected <= p8_corrected;/
+flag_run.geo_lost := errors
+flag_check.geo_lost := bit 44 expected 1 actual .*: geometry upset whose write-back a write cancels
+
+flag_sed.geo_bad_clear := s/p9_corrected <= p8_corrected | (|geo_fixed);/p9_corrected <= (p8_corrected | (|geo_fixed)) \& ~(|geo_bad);/
+flag_run.geo_bad_clear := errors
+flag_check.geo_bad_clear := bit 44 expected 1 actual .*: curvature upset beside a geometry double error
+
+flag_sed.crv_double := s/p3_corrected <= crv_single;/p3_corrected <= crv_single | crv_double;/
+flag_run.crv_double := errors
+flag_check.crv_double := bit 44 expected 0 actual .*: curvature double error
+
+flag_sed.crv_lost := s/p3_corrected <= crv_single;/p3_corrected <= 1'b0;/
+flag_run.crv_lost := errors
+flag_check.crv_lost := bit 44 expected 1 actual .*: curvature upset whose write-back a write cancels
+
+# The first tracks after a reset are out of step, so they carry the frame error.
+flag_sed.frame_clear := s/p9_corrected <= p8_corrected | (|geo_fixed);/p9_corrected <= (p8_corrected | (|geo_fixed)) \& ~p8_frame_error;/
+flag_run.frame_clear := errors
+flag_check.frame_clear := bit 44 expected 1 actual .*: curvature upset whose write-back a write cancels
+
+flag_sed.frame_set := s/p9_corrected <= p8_corrected | (|geo_fixed);/p9_corrected <= p8_corrected | (|geo_fixed) | p8_frame_error;/
+flag_run.frame_set := errors
+flag_check.frame_set := bit 44 expected 0 actual .*: frame error over a curvature double error
+
+flag_sed.select_table := s/p11_id, p11_corrected,/p11_id, p11_table_error,/
+flag_run.select_table := errors
+flag_check.select_table := bit 44 expected 0 actual .*: curvature double error
+
+flag_sed.select_early := s/p11_id, p11_corrected,/p11_id, p10_corrected,/
+flag_run.select_early := errors
+flag_check.select_early := bit 44 expected 1 actual .*: upset dropped on a full queue
+
+flag_sed.select_late := s/p11_id, p11_corrected,/p11_id, res_data[44],/
+flag_run.select_late := errors
+flag_check.select_late := bit 44 expected 1 actual .*: curvature upset whose write-back a write cancels
+
+REVC_FLAG_FAULTS := found_early found_late geo_double geo_lost geo_bad_clear crv_double crv_lost frame_clear \
+  frame_set select_table select_early select_late
+
+# Shell lines that run the bench on the patched lane with mutant $(1) and
+# set status to 1 unless the named run fails on its pinned flag.
+define flag_fault
+$(MAKE) -s revc-sources; \
+cp $(REVC_SRC)/rtl/ssm_lane.sv $(SIGNOFF_OUT)/revc_lane.sv; \
+sed -i "$(flag_sed.$(1))" $(REVC_SRC)/rtl/ssm_lane.sv; \
+out=$(SIGNOFF_OUT)/bench_revc_$(1); \
+log="$$out/bench/run.test=$(flag_run.$(1)).log"; \
+if [ "$$(diff $(SIGNOFF_OUT)/revc_lane.sv $(REVC_SRC)/rtl/ssm_lane.sv | grep -c '^>')" != 1 ]; then \
+  echo "$@: mutant $(1) does not change exactly one line of the lane"; status=1; \
+elif signoff run signoff/ssm_revc.toml --only design,bench -j $(SIGNOFF_JOBS) --out $$out > $$out.log 2>&1; then \
+  echo "$@: the bench passed mutant $(1)"; status=1; \
+elif ! grep -q "$(flag_check.$(1))" "$$log"; then \
+  tail -n 20 $$out.log; grep -m 3 'BENCH FAIL' "$$log"; \
+  echo "$@: mutant $(1) failed the bench, but not on the pinned flag of run $(flag_run.$(1))"; status=1; \
+else \
+  grep -m 1 "$(flag_check.$(1))" "$$log"; echo "$@: mutant $(1) failed run $(flag_run.$(1)), as it should"; \
+fi
+endef
+
+# The found bit at P9, which the bench must catch in a directed run.
+bench-revc-found-fault:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(call flag_fault,found); \
+	$(MAKE) -s revc-sources; \
+	exit $$status
+
+# Every other flag mutant, each in a bench run of its own.
+bench-revc-flag-faults:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(foreach name,$(REVC_FLAG_FAULTS),$(call flag_fault,$(name)); ) \
+	$(MAKE) -s revc-sources; \
+	if [ $$status = 0 ]; then echo "$@: every flag mutant failed its directed run, as it should"; fi; \
 	exit $$status
 
 # SYNTHESIS
