@@ -247,7 +247,10 @@ What is closed
   area, an empty TopMetal2, the views read back, ``revc-frozen`` (Metal5
   straps, SRAM places and chain order against revision B) and release 1.2's
   database sums. The flag search and the patched bench have fault targets
-  too (``make flags-revc-fault``, ``make bench-revc-fault``).
+  too (``make flags-revc-fault``, ``make bench-revc-fault``), and each of
+  thirteen one-line faults of the flag logic must fail a pinned flag of the
+  bench's errors run (``make bench-revc-found-fault``, ``make
+  bench-revc-flag-faults``).
 * The clock tree meets sign-off's 150 ps at every register clock pin at the
   typical corner, with a root buffer beside the clock pin and leaf buffers
   beside far sinks (R30: 54 ps, where R14 had 8 pins at 360 ps).
@@ -296,13 +299,20 @@ does not judge.
   reaches it, and its formal miter starts from a reset state (see below).
 * Revision C's mutant draw holds no mutant in the new flag logic, so the
   bars do not measure the flag. The flag rests on the bench's own checks of
-  bit 44 and on ``make bench-revc-fault``. A one-off mutant that ignored the
-  found bit at P9 was caught only by one seed of ``+test=random``, not by
-  the directed run with a corrupted word in a superlayer without a hit, which
-  cannot choose the word that its bank read last.
-* Revision C was built and signed off in the development build folder, on
-  release 1.2's databases of revisions A and B (R35). A build of revision C
-  from a clean clone was not run.
+  bit 44 and on three fault targets. ``make bench-revc-fault`` runs the
+  released lane, ``make bench-revc-found-fault`` a lane that ignores the
+  found bit at P9, and ``make bench-revc-flag-faults`` twelve more one-line
+  faults of the flag logic (found bit a stage early or late, double errors,
+  frame error, the P12 select). Each mutant must fail a pinned flag of the
+  errors run, so none rests on a random seed. The found bit was caught only
+  by one random seed before the errors run gave every geometry bank two
+  upsets and sent tracks with no hit through a whole scrub pass. The two
+  targets take about 50 minutes together and are not among the own checks
+  of ``make signoff-revc``.
+* The frames run of the patched bench fails its own stimulus check on most
+  seeds other than 1, and the errors run failed it once, on seed 29. The
+  bench runs seed 1 of each, so sign-off does not see it. The cause was not
+  looked into.
 * Revision C's hold stage reads every hold endpoint under its 20 ps margin,
   so four endpoints of revision B between 9 and 20 ps also took a buffer
   each, besides the new link at -41 ps (R35).
