@@ -14,8 +14,60 @@ and the run records list every run.
 Release 1.3
 -----------
 
-Release 1.3 adds revision C to release 1.2's two revisions. Its design and
-flow are those of commit ``c019b9e``. Revision C was built in the
+Release 1.3 is the design and flow of commit ``9f0ba80``, with revisions A,
+B and C signed off from one clean clone (run R37). Revision A's flow and
+revision B's stages were built at ``1acff69`` and revision C's stages at
+``abe886d``, whose stage inputs are those of ``9f0ba80`` but for
+``flow/gds.py``. Make at ``9f0ba80`` therefore wrote the three GDS again and
+kept every other database by content. Every sign-off command ran at
+``9f0ba80``, at 8 threads and 4 sign-off jobs:
+
+=====================================================  ===========  ============================================
+Command                                                Commit       Result
+=====================================================  ===========  ============================================
+``make gds THREADS=8``                                 ``1acff69``  revision A, every stage built
+``make eco-revb-final THREADS=8``                      ``1acff69``  both revision B stages built
+``make gds-revc THREADS=8``                            ``abe886d``  revision C's stages built
+``make gds-revc THREADS=8``                            ``9f0ba80``  the three GDS again, without timestamps
+``make signoff THREADS=8 SIGNOFF_JOBS=4``              ``9f0ba80``  SIGNOFF PASS ``ssm``, 31 checks
+``make signoff-revb THREADS=8 SIGNOFF_JOBS=4``         ``9f0ba80``  SIGNOFF PASS ``ssm_revb``, 32 checks
+``make signoff-revc THREADS=8 SIGNOFF_JOBS=4``         ``9f0ba80``  SIGNOFF PASS ``ssm_revc``, 32 checks
+``signoff run signoff/ssm.toml --release``             ``9f0ba80``  SIGNOFF PASS ``ssm``, 31 checks
+``signoff run signoff/ssm_revb.toml --release``        ``9f0ba80``  SIGNOFF PASS ``ssm_revb``, 32 checks
+``signoff run signoff/ssm_revc.toml --release``        ``9f0ba80``  SIGNOFF PASS ``ssm_revc``, 32 checks
+=====================================================  ===========  ============================================
+
+The own checks of all three revisions passed, the views of each were built
+and read back, and every fault target failed its check. Revisions A and B
+have release 1.2's sums (``runs/release_1.2.md5``) and revision C these::
+
+   92d91e507d8a770e75ad16dd28bb8c99  flow_revc/synth/synth.v
+   91bf4fcc3bcc9c309286fe2683e7393c  flow_revc/6_eco_revc.odb
+   e36df55a3f7560873b3bbbcfcc65a5f5  flow_revc/6_eco_revc_hold.odb
+   e36df55a3f7560873b3bbbcfcc65a5f5  flow_revc/final.odb
+   188771a5d454c44f3d15580b9e80dc25  flow_revc/final.gds
+
+The GDS of the three revisions are now written without timestamps, so a
+rebuild gives the same bytes::
+
+   5daa589924639df5ddbdea4f1eb6b02b  flow/final.gds
+   79a5b4de72cc8a235ce845832b04f50b  flow_revb/final.gds
+   188771a5d454c44f3d15580b9e80dc25  flow_revc/final.gds
+
+A clean clone rebuilds release 1.3 with ``make signoff THREADS=8``, ``make
+signoff-revb THREADS=8`` and ``make signoff-revc THREADS=8``, the last two
+after the first has built revision A. ``make signoff-revc`` runs the
+patched synthesis (``make synth-revc``), the search for the decoders'
+single-error nets (``make flags-revc``), the ECO on revision B's final
+database (``make eco-revc``, ``eco-revc-hold`` and ``eco-revc-final``),
+revision C's GDS, its own checks (``make own-checks-revc``), the sign-off run
+of ``signoff/ssm_revc.toml`` and a comparison of release 1.2's database sums
+(``make release-sums``).
+
+Release 1.3 as first declared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 was first declared at commit ``c019b9e``. Revision C was built in the
 development build folder, on revision A's and B's databases of release 1.2,
 which ``make release-sums`` found unchanged at the end (runs R35 and R36).
 The release runs and the own checks ran at 4 threads each, side by side:
@@ -42,14 +94,8 @@ Revision C's databases have these sums::
    e36df55a3f7560873b3bbbcfcc65a5f5  flow_revc/final.odb
    207e528aead859ed329e85c587e27576  flow_revc/final.gds
 
-Revision C was not built from a clean clone. A clean clone rebuilds it
-with ``make signoff-revc THREADS=8`` after release 1.2's commands.
-That target runs the patched synthesis (``make synth-revc``), the search
-for the decoders' single-error nets (``make flags-revc``), the ECO on
-revision B's final database (``make eco-revc``, ``eco-revc-hold`` and
-``eco-revc-final``), revision C's GDS, its own checks (``make
-own-checks-revc``), the sign-off run of ``signoff/ssm_revc.toml`` and a
-comparison of release 1.2's database sums (``make release-sums``).
+Revision C was not built from a clean clone then. Its GDS sum above was
+written with KLayout's timestamps, and no rebuild can give it again (R37).
 
 Release 1.2
 -----------
@@ -313,6 +359,22 @@ does not judge.
   seeds other than 1, and the errors run failed it once, on seed 29. The
   bench runs seed 1 of each, so sign-off does not see it. The cause was not
   looked into.
+* Revisions D and D1 (spare cells, then the stepping code as a metal-only
+  change) are in no release. On main are revision D1's function patch and
+  bench (``make function-revd1``, in CI) and revision D's ECO stages
+  (``make gds-revd``, spare grid of 88 groups at a 140 um pitch). Revision
+  D's stages were built in a development folder. A sign-off run there
+  without drc, lvs and the function checks passed 19 checks, and its goals
+  check failed only on the two goals that need the bench's figures. No full
+  sign-off run of ``ssm_revd`` has been made. Revision D1's metal-only ECO
+  is not on main.
+* Release 1.3's clean build (R37) ran revision A's and B's stages at
+  ``1acff69`` and revision C's at ``abe886d``, with the stage inputs of
+  ``9f0ba80`` but for ``flow/gds.py``. Every sign-off command ran at
+  ``9f0ba80``, and make there kept the databases by content. A build of every
+  stage at ``9f0ba80`` itself was not run. Revision C was built and signed
+  off from a clean clone only there; R35 had built it in the development
+  folder.
 * Revision C's hold stage reads every hold endpoint under its 20 ps margin,
   so four endpoints of revision B between 9 and 20 ps also took a buffer
   each, besides the new link at -41 ps (R35).

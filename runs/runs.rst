@@ -379,3 +379,13 @@ not yet meaningful. Areas are standard cells only.
      - routing, DRC and LVS pass (A, B and C)
      - 872,637 (A), 876,542 (B), 878,393 (C)
      - ``r35_revc.rst``
+   * - R37
+     - 1acff69 (A and B stages), abe886d (C stages), 9f0ba80 (GDS and every sign-off command); clean clone, 8 threads
+     - release 1.3 from a clean clone: SIGNOFF PASS ``ssm`` (31 checks), ``ssm_revb`` (32), ``ssm_revc`` (32) in make and release runs; A and B with release 1.2's sums, C with release 1.3's but for the GDS, now written without timestamps
+     - +0.640 (A), +0.743 (B), +0.743 (C) (sign-off)
+     - 0
+     - +0.036 (A), +0.020 (B, C) fast (sign-off)
+     - 0
+     - routing, DRC and LVS pass (A, B and C)
+     - 872,637 (A), 876,542 (B), 878,393 (C)
+     - ``r37_release13.rst``
