@@ -382,6 +382,14 @@ does not judge.
   constraints, routing layers), and ``duplicates`` lists them. Revision B's
   scripts hold them inline, not in a proc, and are released, so revision C
   repeats them.
+* ``duplicates --change --base 1acff69`` at ``f3ad57c`` lists 15 places that
+  repeat older code: revision D's stage preamble (as revision C's repeats
+  revision B's), the function and fault targets of revision D1 against
+  revision C's, the own-check and sign-off targets of revision D against
+  revision C's, the database walks of the new cell listings and their
+  set-up against the frozen check's, the picture's drawing of cells against
+  the layout picture's, and the record's table printer against the flag
+  search's. They were left as written.
 * ``make ci`` runs revision C's function checks on the patched copies, not
   its synthesis, flag search or ECO, which take about an hour and a half.
 * The formal miters of the table port run on a table of four words (the
