@@ -303,3 +303,82 @@ of them. They found the cases below.
        directly. Only the RTL, the model and the bench are in the patch.
      - revision C bench runs with single errors in curvature and geometry
        words (``make function-revc``)
+
+Revisions D and D1 for release 1.4
+----------------------------------
+
+The plan for revision D (spare cells on revision C's database) and revision
+D1 (the stepping code as a metal-only change on D) was reviewed once, from the
+requirements, the plan and the released project, against the budgets and
+limits and at errors and mode changes. The spares make no comparison point
+for the equivalence and RTL checks, tied clock pins are not reported as
+unclocked, and fillers count as neither placed nor removed cells. The
+stepping code changes one term of the malformed rule, and the reply enable
+already covers status reads. The readers found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RD-1
+     - D1 changes no cell, and the released ECO route step picks only the
+       nets of cells whose master or place changed, so the rewired nets stay
+       unrouted. The released antenna repair takes fillers out and inserts
+       diodes, which breaks the base layers and the no-added-cell goal, and
+       the final-stage rounds, with insertion and resizing off, change
+       nothing and stop as not converging on any pin over 0.58 ns.
+     - serious
+     - D1 has its own route step. It routes exactly the nets whose
+       connections differ from D's netlist, touches no filler, repairs
+       antennas only by changing layers and fails where a diode would be
+       needed. Hold and transition repairs are explicit rewirings of spares,
+       and the final stage is one round that checks only.
+     - not yet covered: D1's metal-only ECO is not on main
+   * - RD-2
+     - An allowance of constant outputs for the spares matches no finding,
+       because open outputs and tied inputs raise none, and an allowance that
+       matches nothing fails sign-off.
+     - serious
+     - No allowance is added for the spares.
+     - ``signoff/ssm_revd.toml`` (no ``[[allow]]``), sign-off's structure
+       check of ``ssm_revd``
+   * - RD-3
+     - The frozen clock-tree key counts every cell with a clock pin as a sink,
+       whatever drives it, so the 88 spare registers with CLK tied low would
+       be reported as added sinks although the tree is untouched.
+     - serious
+     - The spare registers are excepted from the clock-tree key by name, with
+       that reason. The own clock-slew check counts registers on a tie net
+       apart and holds the real tree.
+     - sign-off's frozen check of ``ssm_revd``, own checks ``clock-slew`` and
+       ``revd-frozen`` of revision D
+   * - RD-4
+     - A group of 14 spares needs at least four tie cells for its 30 inputs
+       at 8 loads a net (18 cells, 217.7 um2). The two lanes' channels beside
+       their SRAM strips lie about 840 um apart, so a 150 um grid reaches only
+       about 159 um, and the 2.2% of spares would break revision C's 0.5%
+       goal if D inherited it.
+     - serious
+     - Pitch, rows, count, area and reach are derived from the floorplan (a
+       140 um pitch, 88 groups, 1,584 cells, 19,160 um2, reach 145.5 um on
+       the grid). Revision C's goal is not carried over. D's own goals are
+       cells added exactly the spare count and none moved, resized or
+       removed.
+     - ``make spare-grid``, own check ``spare-count`` with its planted gap,
+       sign-off goals of ``ssm_revd``
+   * - RD-5
+     - Built as ORs of the counter-7 decode into bits 0, 4, 6 and 7, the
+       stepping code 0x00D1 would not let the next metal revision be a change
+       of tie connections: 0x00D2 would need a new gate on bit 1 and the gate
+       on bit 0 taken out.
+     - moderate
+     - Each of bits 3:0 leaves through a spare AND of the decode with a tie
+       input, so a later metal revision changes only ties. Bits 7:4 are ORed
+       with the decode where they are 1.
+     - revision D1 bench, stepping run (``make function-revd1``); the spare
+       gates used are not yet chosen, as D1's metal-only ECO is not on main
