@@ -389,3 +389,13 @@ not yet meaningful. Areas are standard cells only.
      - routing, DRC and LVS pass (A, B and C)
      - 872,637 (A), 876,542 (B), 878,393 (C)
      - ``r37_release13.rst``
+   * - R38
+     - f029314 (revision D files), development folder with R35's databases, 4 threads
+     - revision D: 88 spare groups (1,584 cells, 2.22%), only the 352 tie nets routed; sign-off passed every check but the record, which had no row yet
+     - +0.742 (sign-off)
+     - 0
+     - +0.020 fast, 60 ps (sign-off)
+     - 0
+     - routing, DRC and LVS pass
+     - 897,553 (D)
+     - ``r38_revd.rst``
