@@ -363,10 +363,11 @@ does not judge.
   change) are in no release. On main are revision D1's function patch and
   bench (``make function-revd1``, in CI) and revision D's ECO stages
   (``make gds-revd``, spare grid of 88 groups at a 140 um pitch). Revision
-  D's stages were built in a development folder (run R38). Its full
-  sign-off run passed every check but the record, which had no row of
-  revision D yet, and its own checks passed 16 of 16. It is not signed
-  off. Revision D1's metal-only ECO is not on main.
+  D's stages were built in a development folder (run R38). Its sign-off
+  run passed every check but the record, which had no row of revision D
+  yet, and a run with ``--record`` then ended in SIGNOFF PASS ``ssm_revd``
+  (31 checks). Its own checks passed 16 of 16. It is not built from a clean
+  clone and is in no release. Revision D1's metal-only ECO is not on main.
 * Release 1.3's clean build (R37) ran revision A's and B's stages at
   ``1acff69`` and revision C's at ``abe886d``, with the stage inputs of
   ``9f0ba80`` but for ``flow/gds.py``. Every sign-off command ran at

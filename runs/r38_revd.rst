@@ -91,8 +91,11 @@ Placed cells                     52,220          53,804
 Not run or not closed
 ---------------------
 
-* The record check needs a row of ``ssm_revd`` in ``runs/signoff.csv``. A run
-  with ``--record`` was started on the same databases, at ``9df149c``.
+* Revision D is signed off only in this development folder. ``signoff run
+  signoff/ssm_revd.toml --record`` at ``9df149c``, on the same databases,
+  ended in ``SIGNOFF PASS ssm_revd: 31 passed; not applicable: levels,
+  faults, record`` with the figures above, and wrote revision D's rows of
+  ``runs/signoff.csv``, which later runs compare.
 * Revision D was not built from a clean clone, and its stages ran at 4
   threads, not at the release's 8.
 * Revision D1's metal-only ECO is not part of this run.

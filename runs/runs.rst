@@ -391,7 +391,7 @@ not yet meaningful. Areas are standard cells only.
      - ``r37_release13.rst``
    * - R38
      - f029314 (revision D files), development folder with R35's databases, 4 threads
-     - revision D: 88 spare groups (1,584 cells, 2.22%), only the 352 tie nets routed; sign-off passed every check but the record, which had no row yet
+     - revision D: 88 spare groups (1,584 cells, 2.22%), only the 352 tie nets routed; sign-off passed every check but the record, which had no row yet; SIGNOFF PASS ``ssm_revd`` (31 checks) with ``--record``
      - +0.742 (sign-off)
      - 0
      - +0.020 fast, 60 ps (sign-off)

@@ -53,3 +53,22 @@ ssm_revc,setup_slack_ns,0.742991
 ssm_revc,synth_cells,38583
 ssm_revc,timed_endpoints,26990
 ssm_revc,wire_length_um,2.98171e+06
+ssm_revd,bench_cycles,7111
+ssm_revd,bench_frame_clear_cycles,8
+ssm_revd,bench_latency_cycles,12
+ssm_revd,bench_workload_end_ns,53078
+ssm_revd,bench_workload_start_ns,29078
+ssm_revd,cell_area_um2,897553
+ssm_revd,core_area_um2,2.30134e+06
+ssm_revd,die_area_um2,2.36889e+06
+ssm_revd,excepted_endpoints,0
+ssm_revd,exceptions,1
+ssm_revd,hold_slack_ns,0.02045
+ssm_revd,period_ns,7.5
+ssm_revd,power_mw,113.035
+ssm_revd,revc_cells_moved_resized_or_removed,0
+ssm_revd,revd_cells_added,1584
+ssm_revd,setup_slack_ns,0.741819
+ssm_revd,synth_cells,38583
+ssm_revd,timed_endpoints,26990
+ssm_revd,wire_length_um,3.00056e+06
