@@ -80,8 +80,10 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk``, registered once inside
 the block. The minimum reset is one clock: a low level sampled at one rising
-edge clears the whole control state at the next. No input is accepted while
-the registered reset is high or in the clock after it, and no result leaves.
+edge clears the whole control state at the next. Inputs sampled while
+``rst_n`` is low, and in the first clock after it rises, are ignored. The
+input of the second clock is accepted. No result leaves while the registered
+reset is high.
 The specification (Urson-SSM specification, section Reset) gives the
 outcome of a reset in mid-traffic.
 

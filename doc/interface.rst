@@ -165,7 +165,7 @@ malformed or not, ends the packet and clears the data words.
 
 A configuration word is also dropped and counted as one protocol error when:
 
-* it arrives on lane 1 (that lane word is ignored entirely), or
+* it arrives on lane 1 (that lane word is not taken as a track), or
 * it arrives on lane 0 while ``trk1_valid`` is high in the same clock (the lane
   1 track is processed normally).
 
@@ -247,13 +247,20 @@ Configuration write and a track read of one word   Cannot share a clock, because
                                                    the command read the old word, tracks after it the new.
 Configuration read and write of one word           Ordered by their commands. A read sees every earlier write.
 Write-back and configuration write of one word     The configuration write wins. A queued or in-flight
-                                                   write-back of that word in that lane is cancelled.
+                                                   write-back of that word in that lane is cancelled. A read
+                                                   is in flight up to and including its request clock, two
+                                                   clocks after the read.
 Scrub read and write-back in one macro             The write-back goes first and the scrubber waits. A scrub
                                                    read of a word already queued is not queued or counted
                                                    again.
 Track read and write-back in one macro             The track goes first. The write-back waits for a free clock.
-Two requests for one corrupted word                The first is queued and counted. Later ones, and those
-                                                   within four clocks of its write-back, are ignored.
+Two requests for one corrupted word                The first is queued and counted. Later ones, while it is
+                                                   queued or within four clocks of its write-back, are
+                                                   ignored. Each request dropped on a full queue counts.
+Request in the clock of its word's write-back      Already queued, so ignored. Entries are written back in
+                                                   request order.
+Request in the clock in which an entry leaves      An entry written back or cancelled in that clock frees its
+                                                   place, so the request is queued.
 Write-back queue full                              The request is dropped and counted in dropped_writes.
 Status clear and an increment in one clock         The clear wins and the event is lost.
 Track in the marker clock of frame f+1             Matched against all of frame f, its last clock included.

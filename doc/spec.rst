@@ -268,8 +268,10 @@ later clock in which the macro's port is free. Each macro has a write-back
 queue of two entries.
 
 * A request for a word that is already queued, or was written back in the four
-  clocks before the request, is neither queued nor counted again. One upset read by a burst
-  of tracks is therefore counted once.
+  clocks before the request, is neither queued nor counted again. One upset
+  read by a burst of tracks is therefore counted once while its write-back is
+  queued. A request dropped on a full queue leaves nothing queued, so every
+  such request counts.
 * A configuration write (write or raw write) to a word cancels a queued
   write-back of that word in that lane, and also cancels the write-back of any
   read of that word still in flight. A write-back never overwrites data that a
@@ -304,10 +306,12 @@ the track bus idle and no write-back pending, a full pass takes 256 clocks for
 a curvature table and N_s clocks for geometry bank s.
 
 Every uncorrectable word that a track or the scrubber reads is counted, so a
-word that stays uncorrectable is counted again on every pass (about 2,000
-counts a second in the curvature table with the bus idle). Software judges
-the counter's rise between two reads. Counting each bad word only once would
-need a flag for each of the 2,176 scrubbed words.
+word that stays uncorrectable is counted again on every pass. With the track
+bus idle that is about 521,000 counts a second for a word in a curvature table
+and 133.3 MHz / N_s for geometry bank s, so one such word saturates the counter
+in about 0.13 s (0.08 s in bank 0). Software reads and clears the counter well
+within that time and judges its rise between two reads. Counting each bad word
+only once would need a flag for each of the 2,176 scrubbed words.
 
 Note that SRAM contents are undefined at power-up. The scrubber reports every
 word that is not yet loaded, so the counters are cleared after the tables have
@@ -334,7 +338,9 @@ clocks a+1 to b+1. Then:
 * a configuration command sampled before a is in flight like a track, so a
   table access that would fall at clock a+1 or later is lost and the word
   keeps its old contents (a geometry write reaches its bank 7 clocks after its
-  command, a curvature write 1 clock after).
+  command, a curvature write 1 clock after),
+* a write-back queued when the reset is sampled may still be written at clock
+  a+1, or is lost.
 
 The minimum reset is one clock (b = a). It clears everything above in one
 edge, because every gated clock group is enabled while the registered reset is
@@ -717,8 +723,8 @@ Cell                       Count  Inputs  Tied to
 ``sg13g2_buf_4``           1      1       low
 ``sg13g2_dlygate4sd3_1``   1      1       low
 ``sg13g2_sdfrbpq_1``       1      5       ``RESET_B`` high, others low
-``sg13g2_tiehi``           1             8 loads
-``sg13g2_tielo``           3             8, 8 and 6 loads
+``sg13g2_tiehi``           1              8 loads
+``sg13g2_tielo``           3              8, 8 and 6 loads
 =========================  =====  ======  ===============================
 
 Outputs are left open. The register's clock, data, scan data and scan enable

@@ -1,5 +1,5 @@
 R23: revision B with kept wires, measurements and trials
-=======================================================
+========================================================
 
 R21 and R22 left revision B's transition open, and the cause was the same in
 all three attempts: each round repaired to a fixed margin and then routed

@@ -45,17 +45,17 @@ placed by ``repair_tie_fanout``, 7% of the start area.
 Trials
 ------
 
-==================================  ===========  ===========  =========  ========  ==========
-Netlist                             Start area   Die (um2)    Placed     Placed    Slew
-                                    (um2)                     WNS (ns)   hold (ns) violations
-==================================  ===========  ===========  =========  ========  ==========
-Release 1.1 (R27)                   818,287      2,571,106    +0.744     -0.135    0
-ABC area mapping (``amap``)         784,175      2,509,272    +0.339     -0.114    5
-ABC ``map -a``                      806,925      2,550,680    +0.414     -0.134    6
-Shared ties                         767,172      2,478,554    +0.761     -0.149    3
-Shared ties, queue                  726,495      2,405,023    +0.499     -0.053    3
-Shared ties, queue, Booth (R29)     706,484      2,368,892    +0.899     -0.038    9
-==================================  ===========  ===========  =========  ========  ==========
+==================================  ===========  ===========  =========  =========  ==========
+Netlist                             Start area   Die (um2)    Placed     Placed     Slew
+                                    (um2)                     WNS (ns)   hold (ns)  violations
+==================================  ===========  ===========  =========  =========  ==========
+Release 1.1 (R27)                   818,287      2,571,106    +0.744     -0.135     0
+ABC area mapping (``amap``)         784,175      2,509,272    +0.339     -0.114     5
+ABC ``map -a``                      806,925      2,550,680    +0.414     -0.134     6
+Shared ties                         767,172      2,478,554    +0.761     -0.149     3
+Shared ties, queue                  726,495      2,405,023    +0.499     -0.053     3
+Shared ties, queue, Booth (R29)     706,484      2,368,892    +0.899     -0.038     9
+==================================  ===========  ===========  =========  =========  ==========
 
 * ABC's area mappers save 34,000 and 11,000 um2 but take the placed slack to
   +0.34 and +0.41 ns. The worst paths are the z multipliers' final add (P11,

@@ -1,5 +1,5 @@
 R29: release 1.2's netlist from RTL to sign-off, revision A failed on three SRAM pins
-====================================================================================
+=====================================================================================
 
 A clean clone of ``cd67e5c`` (shared ties, bit-mask write-back queue, Booth z
 multiplier, and the folded revision B route code) with ``build/`` linked to an
