@@ -48,13 +48,91 @@ word is counted about 521,000 and 833,000 times a second at 133.3 MHz and the
 16-bit counter saturates in about 0.13 s and 0.08 s. The specification and the
 interface notes now say so (``f9f975a``). No RTL changed.
 
-Not run: the four outcomes that the interface notes now state for requests
-that meet (an entry leaving in the request's clock, a request in its own
-word's write-back clock, the end of a read's flight, a write-back queued at
-reset) were read from ``rtl/ssm_table_port.sv`` and not simulated.
+Port harness
+------------
 
-Probe task
-----------
+The four outcomes that the interface notes now state for requests that meet
+were run on ``rtl/ssm_table_port.sv`` alone, with Icarus Verilog 13, in a
+harness of the same build folder (below). A behavioural latch-and-AND model
+stood in for ``sg13g2_slgcp_1``, because the kit's cell model does not compile
+in Icarus. The harness marks words 200 to 207 as holding a single error, so
+that a track read of one of them makes a request two clocks later, and word 20
+as clean. Each line is one clock, sampled before its rising edge (``mw`` is the
+macro write, ``corr`` and ``drop`` the port's count events)::
+
+   leave      c2 track=1@200 cw=0@0 | mw=0 addr=200 corr=0 drop=0 slots=00 x,x
+   leave      c3 track=1@201 cw=0@0 | mw=0 addr=201 corr=0 drop=0 slots=00 x,x
+   leave      c4 track=1@20 cw=0@0 | mw=0 addr=20 corr=1 drop=0 slots=00 x,x
+   leave      c5 track=1@20 cw=0@0 | mw=0 addr=20 corr=1 drop=0 slots=01 200,x
+   leave      c6 track=1@202 cw=0@0 | mw=0 addr=202 corr=0 drop=0 slots=11 200,201
+   leave      c7 track=1@20 cw=0@0 | mw=0 addr=20 corr=0 drop=0 slots=11 200,201
+   leave      c8 track=0@0 cw=0@0 | mw=1 addr=200 corr=1 drop=0 slots=11 200,201
+   drain      c9 track=0@0 cw=0@0 | mw=1 addr=201 corr=0 drop=0 slots=11 202,201
+   drain      c10 track=0@0 cw=0@0 | mw=1 addr=202 corr=0 drop=0 slots=01 202,201
+   drain      c11 track=0@0 cw=0@0 | mw=0 addr=0 corr=0 drop=0 slots=00 202,201
+   drain      c12 track=0@0 cw=0@0 | mw=0 addr=1 corr=0 drop=0 slots=00 202,201
+   own        c13 track=1@203 cw=0@0 | mw=0 addr=203 corr=0 drop=0 slots=00 202,201
+   own        c14 track=1@20 cw=0@0 | mw=0 addr=20 corr=0 drop=0 slots=00 202,201
+   own        c15 track=1@20 cw=0@0 | mw=0 addr=20 corr=1 drop=0 slots=00 202,201
+   own        c16 track=1@203 cw=0@0 | mw=0 addr=203 corr=0 drop=0 slots=01 203,201
+   own        c17 track=1@20 cw=0@0 | mw=0 addr=20 corr=0 drop=0 slots=01 203,201
+   own        c18 track=0@0 cw=0@0 | mw=1 addr=203 corr=0 drop=0 slots=01 203,201
+   drain      c19 track=0@0 cw=0@0 | mw=0 addr=2 corr=0 drop=0 slots=00 203,201
+   drain      c20 track=0@0 cw=0@0 | mw=0 addr=3 corr=0 drop=0 slots=00 203,201
+   drain      c21 track=0@0 cw=0@0 | mw=0 addr=4 corr=0 drop=0 slots=00 203,201
+   drain      c22 track=0@0 cw=0@0 | mw=0 addr=5 corr=0 drop=0 slots=00 203,201
+   drain      c23 track=0@0 cw=0@0 | mw=0 addr=6 corr=0 drop=0 slots=00 203,201
+   drain      c24 track=0@0 cw=0@0 | mw=0 addr=7 corr=0 drop=0 slots=00 203,201
+   flight+1   c25 track=1@204 cw=0@0 | mw=0 addr=204 corr=0 drop=0 slots=00 203,201
+   flight+1   c26 track=0@0 cw=1@204 | mw=1 addr=204 corr=0 drop=0 slots=00 203,201
+   flight+1   c27 track=0@0 cw=0@0 | mw=0 addr=8 corr=0 drop=0 slots=00 203,201
+   flight+1   c28 track=0@0 cw=0@0 | mw=0 addr=9 corr=0 drop=0 slots=00 203,201
+   flight+1   c29 track=0@0 cw=0@0 | mw=0 addr=10 corr=0 drop=0 slots=00 203,201
+   flight+2   c30 track=1@205 cw=0@0 | mw=0 addr=205 corr=0 drop=0 slots=00 203,201
+   flight+2   c31 track=1@20 cw=0@0 | mw=0 addr=20 corr=0 drop=0 slots=00 203,201
+   flight+2   c32 track=0@0 cw=1@205 | mw=1 addr=205 corr=0 drop=0 slots=00 203,201
+   flight+2   c33 track=0@0 cw=0@0 | mw=0 addr=11 corr=0 drop=0 slots=00 203,201
+   flight+2   c34 track=0@0 cw=0@0 | mw=0 addr=12 corr=0 drop=0 slots=00 203,201
+   flight+2   c35 track=0@0 cw=0@0 | mw=0 addr=13 corr=0 drop=0 slots=00 203,201
+   flight+3   c36 track=1@206 cw=0@0 | mw=0 addr=206 corr=0 drop=0 slots=00 203,201
+   flight+3   c37 track=1@20 cw=0@0 | mw=0 addr=20 corr=0 drop=0 slots=00 203,201
+   flight+3   c38 track=1@20 cw=0@0 | mw=0 addr=20 corr=1 drop=0 slots=00 203,201
+   flight+3   c39 track=0@0 cw=1@206 | mw=1 addr=206 corr=0 drop=0 slots=01 206,201
+   flight+3   c40 track=0@0 cw=0@0 | mw=0 addr=14 corr=0 drop=0 slots=00 206,201
+   flight+3   c41 track=0@0 cw=0@0 | mw=0 addr=15 corr=0 drop=0 slots=00 206,201
+   flight+3   c42 track=0@0 cw=0@0 | mw=0 addr=16 corr=0 drop=0 slots=00 206,201
+   queued     c43 track=1@207 cw=0@0 | mw=0 addr=207 corr=0 drop=0 slots=00 206,201
+   queued     c44 track=1@20 cw=0@0 | mw=0 addr=20 corr=0 drop=0 slots=00 206,201
+   queued     c45 track=1@20 cw=0@0 | mw=0 addr=20 corr=1 drop=0 slots=00 206,201
+   reset a+1  c46 track=0@0 cw=0@0 | mw=1 addr=207 corr=0 drop=0 slots=01 207,201
+   reset a+2  c47 track=0@0 cw=0@0 | mw=0 addr=0 corr=0 drop=0 slots=00 207,201
+
+* An entry leaving in the request's clock: at c8 entry 200 is written back
+  while the request for 202 arrives with both entries taken. It is counted and
+  not dropped, and 202 takes the freed slot. The entries leave in request
+  order (200, 201, 202).
+* A request in its own word's write-back clock: at c18 word 203 is written
+  back while the second read's request for it arrives. Nothing is counted.
+* The end of a read's flight: writes at one clock (c26) and two clocks (c32)
+  after the read leave no request and no count. A write three clocks after
+  (c39) finds the request counted at c38 and cancels the queued entry, which
+  is never written back.
+* A write-back queued at reset: with the registered reset high at c46 (clock
+  a+1) and the port free, entry 207 is written. At c47 the queue is empty.
+
+Not run:
+
+* The probe and the harness cover revision A's RTL only. No patch of
+  revisions C and D1 changes the table port.
+* The lane 1 configuration word and the first input after reset were read
+  from ``rtl/ssm_config.sv`` and the specification's Reset section, not
+  simulated for this record. A dropped word resets the data word count, so a
+  lane 1 configuration word between the data words of a lane 0 write makes
+  the command short. The bench's config run sends two lane 0 data words, a
+  lane 1 configuration word and a geometry write, and passes with the model.
+
+Bench probe task
+----------------
 
 ::
 
@@ -103,3 +181,70 @@ Probe task
        restore_tables();
        idle(LATENCY + 2);
      endtask
+
+Port harness source
+-------------------
+
+::
+
+   module harness;
+     logic clk = 0, rst = 1, scan_en = 0;
+     logic track_read = 0, config_read = 0, config_write = 0;
+     logic [7:0] track_address = 0, config_address = 0;
+     logic [63:0] config_data = 0;
+     logic check_single, check_double;
+     logic macro_write, read_done, corrected_event, uncorrectable_event, dropped_event;
+     logic [7:0] macro_address;
+     logic [63:0] macro_write_data, macro_write_mask;
+     logic [255:0] bad = 0;
+     int cycle = 0;
+
+     ssm_table_port #(.WIDTH(64), .LIMIT(256)) dut (
+       .clk, .rst, .scan_en, .track_read, .track_address, .config_read, .config_write,
+       .config_address, .config_data, .check_single, .check_double,
+       .check_corrected(64'h0), .check_position(6'd5),
+       .macro_write, .macro_address, .macro_write_data, .macro_write_mask, .read_done,
+       .corrected_event, .uncorrectable_event, .dropped_event);
+
+     assign check_single = dut.check_valid & bad[dut.check_address];
+     assign check_double = 1'b0;
+
+     always #5 clk = ~clk;
+
+     // one clock: set inputs after the falling edge, sample outputs before the rising edge
+     task automatic clock(string label, bit t, int a, bit w = 0, int wa = 0);
+       track_read = t; track_address = 8'(a); config_write = w; config_address = 8'(wa);
+       #4;
+       $display("%-10s c%0d track=%0d@%0d cw=%0d@%0d | mw=%0d addr=%0d corr=%0d drop=%0d slots=%b %0d,%0d",
+                label, cycle, t, a, w, wa, macro_write, macro_address, corrected_event, dropped_event,
+                dut.slot_valid, dut.slot_address[0], dut.slot_address[1]);
+       @(posedge clk); #1; cycle++;
+     endtask
+
+     initial begin
+       @(posedge clk); #1;
+       bad[200] = 1; bad[201] = 1; bad[202] = 1; bad[203] = 1; bad[204] = 1; bad[205] = 1; bad[206] = 1;
+       repeat (2) clock("start", 0, 0);
+       rst = 0;
+       // a request in the clock in which an entry leaves is queued
+       clock("leave", 1, 200); clock("leave", 1, 201); clock("leave", 1, 20); clock("leave", 1, 20);
+       clock("leave", 1, 202); clock("leave", 1, 20); clock("leave", 0, 0);
+       repeat (4) clock("drain", 0, 0);
+       // a request in the clock of its own word's write-back is ignored
+       clock("own", 1, 203); clock("own", 1, 20); clock("own", 1, 20); clock("own", 1, 203);
+       clock("own", 1, 20); clock("own", 0, 0);
+       repeat (6) clock("drain", 0, 0);
+       // a write one, two and three clocks after the read
+       clock("flight+1", 1, 204); clock("flight+1", 0, 0, 1, 204); repeat (3) clock("flight+1", 0, 0);
+       clock("flight+2", 1, 205); clock("flight+2", 1, 20); clock("flight+2", 0, 0, 1, 205); repeat (3) clock("flight+2", 0, 0);
+       clock("flight+3", 1, 206); clock("flight+3", 1, 20); clock("flight+3", 1, 20); clock("flight+3", 0, 0, 1, 206);
+       repeat (3) clock("flight+3", 0, 0);
+       // a queued write-back at the first reset clock
+       bad[207] = 1;
+       clock("queued", 1, 207); clock("queued", 1, 20); clock("queued", 1, 20);
+       rst = 1;
+       clock("reset a+1", 0, 0);
+       clock("reset a+2", 0, 0);
+       $finish;
+     end
+   endmodule

@@ -400,8 +400,8 @@ not yet meaningful. Areas are standard cells only.
      - 897,553 (D)
      - ``r38_revd.rst``
    * - R39
-     - f9f975a; bench probe in a copy, revision A's RTL
-     - bench only: one uncorrectable word counted once a pass (10 in 2,560 clocks, 16 in bank 0), four requests dropped on a full queue counted 4 times in corrected and in dropped_writes; BENCH PASS
+     - f9f975a; bench probe and table-port harness in a build folder, revision A's RTL
+     - simulation only: one uncorrectable word counted once a pass (10 in 2,560 clocks, 16 in bank 0), four requests dropped on a full queue counted 4 times in corrected and in dropped_writes; four write-back outcomes at the table port as the interface notes state
      - not run
      - not run
      - not run
