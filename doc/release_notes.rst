@@ -355,10 +355,18 @@ does not judge.
   upsets and sent tracks with no hit through a whole scrub pass. The two
   targets take about 50 minutes together and are not among the own checks
   of ``make signoff-revc``.
-* The frames run of the patched bench fails its own stimulus check on most
-  seeds other than 1, and the errors run failed it once, on seed 29. The
-  bench runs seed 1 of each, so sign-off does not see it. The cause was not
-  looked into.
+* The frames run fails its own stimulus check ("last clock of a frame still
+  reads the frame before") on most seeds other than 1, in revision A's bench
+  and in the patched one alike. Run R39 found the cause. The run begins in
+  the middle of a frame whose earlier clocks carried the preamble's random
+  hits, and lane 1's window, half a turn from lane 0's planted hits, can
+  then find one of them. Seeds 2, 3, 4, 6 and 7 of 2 to 9 failed. With a
+  wait for the next marker added in a copy of the bench, seeds 1 to 12
+  passed. The bench runs seed 1 of each run, so sign-off does not see it.
+  The released bench is unchanged, because the fix would change a released
+  test and the cycle counts that sign-off's record holds for every revision.
+  The errors run, which once failed the check on seed 29, passed seeds 29 to
+  32 of the patched bench in R39.
 * Revisions D and D1 (spare cells, then the stepping code as a metal-only
   change) are in no release. On main are revision D1's function patch and
   bench (``make function-revd1``, in CI) and revision D's ECO stages

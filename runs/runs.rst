@@ -401,11 +401,11 @@ not yet meaningful. Areas are standard cells only.
      - ``r38_revd.rst``
    * - R39
      - f9f975a; bench probe and table-port harness in a build folder, revision A's RTL
-     - simulation only: one uncorrectable word counted once a pass (10 in 2,560 clocks, 16 in bank 0), four requests dropped on a full queue counted 4 times in corrected and in dropped_writes; four write-back outcomes at the table port as the interface notes state
+     - simulation only: one uncorrectable word counted once a pass (10 in 2,560 clocks, 16 in bank 0), four requests dropped on a full queue counted 4 times in corrected and in dropped_writes; four write-back outcomes at the table port as the interface notes state; the frames run's stimulus failure on other seeds traced to the preamble's random hits
      - not run
      - not run
      - not run
      - not run
      - not run
      - not run
-     - ``r39_count_probe.rst``
+     - ``r39_probes.rst``

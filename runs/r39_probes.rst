@@ -1,5 +1,5 @@
-R39: error counts by the status counters, a bench probe
-=======================================================
+R39: probes of the error counts, the write-back outcomes and the frames run
+===========================================================================
 
 Two statements of the specification (section Error correction, write-back and
 scrubbing) were checked against the RTL with a bench probe at ``f9f975a``: the
@@ -130,6 +130,28 @@ Not run:
   lane 1 configuration word between the data words of a lane 0 write makes
   the command short. The bench's config run sends two lane 0 data words, a
   lane 1 configuration word and a geometry write, and passes with the model.
+
+Frames run on other seeds
+-------------------------
+
+The release notes listed, without a cause, that the frames run of the patched
+bench fails its own stimulus check on most seeds other than 1. The same copy
+ran revision A's bench on ``+test=frames`` with seeds 2 to 9 (5 of 8 failed)::
+
+   BENCH FAIL cycle 3893 stimulus did not reach its case: last clock of a frame still reads the frame before
+
+A print of the model's expected words at that point (seed 6) gave found bits
+1111 for lane 0 and 0101 for lane 1, whose planted hits lie half a turn away
+in the next frame (indices 64, 57, 62, 34 against 144, 153, 174, 162). Lane 1
+found hits in the frame that it reads, which held no planted hit of its own.
+The run sets ``hits_on = 0`` and waits only for phase 15 of the frame in
+progress, whose earlier clocks still carried the preamble's random hits (rate
+300). One line, ``wait_phase(0);`` before that wait, starts the case in a frame
+without random hits, and with it seeds 1 to 12 passed (116 s, 6 jobs).
+
+The patched bench of revision C, built in the same folder by revision C's
+patch, failed seeds 2 and 3 of the frames run in the same way and passed
+seeds 29 to 32 of the errors run. The bench itself was not changed.
 
 Bench probe task
 ----------------
